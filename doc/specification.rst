@@ -861,10 +861,12 @@ is derived from the built figure.
 The top's die must stay near 3.5 to 1 with four slices in a row over a south
 strip of about 97.5 um, so a slice of width w and height h needs
 4w = 3.5(h + 97.5) and wh = 47,700, which gives about 252 x 190 um. The
-outline is 252.72 x 190.08 um with a core of 250.56 x 187.92 um
-(47,085 um2). Both sides are multiples of 2.16 um, so that rows, sites and the
-M3 to M5 tracks line up in every copy at the top. The placed slice (run p5)
-uses 47.2% of it before the clock tree.
+first outline of 252.72 x 190.08 um was 47.5% full once placed (run s4), and
+the clock tree and hold repair then add about 4% of cell area (run s2), which
+would end above 48%. The outline is therefore 261.36 x 198.72 um with a core
+of 259.20 x 196.56 um (50,948 um2), in which the same cells and SRAMs fill
+about 44% when placed. Both sides are multiples of 2.16 um, so that rows,
+sites and the M3 to M5 tracks line up in every copy at the top.
 
 The context SRAM stands in the north-west corner in MY, its pins facing east
 to the context cache and the ingress logic, next to the ingress pins on the

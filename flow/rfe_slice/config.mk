@@ -31,10 +31,12 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # floorplan
-# 252.72 x 190.08 um, a multiple of 2.16 um each way so that rows, sites
-# and the M3 to M5 tracks line up in every mirrored copy at the top
-export DIE_AREA = 0 0 252.72 190.08
-export CORE_AREA = 1.08 1.08 251.64 189.00
+# 261.36 x 198.72 um, a multiple of 2.16 um each way so that rows, sites
+# and the M3 to M5 tracks line up in every mirrored copy at the top. the
+# cells and SRAMs fill 44% of it when placed, which leaves room for the
+# tree and hold buffers below 48%
+export DIE_AREA = 0 0 261.36 198.72
+export CORE_AREA = 1.08 1.08 260.28 197.64
 # pins are placed by the footprint hook, which also keeps the flow's own pin
 # placer from moving them later
 export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl

@@ -29,68 +29,29 @@ proc rfe_feeding_registers {iterm depth} {
   return {}
 }
 
-# clock nets above a register
-# from the register's own clock net up to the root, through buffers and
-# through the clock pin of a clock gate, which is marked in the list
-proc rfe_clock_chain {net} {
-  set chain [list [list $net 0]]
-  while {1} {
-    set next ""
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} {
-        continue
-      }
-      set inst [$driver getInst]
-      set inputs {}
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          lappend inputs $input
-        }
-      }
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm CLK] getNet]
-        set gated 1
-      } elseif {[llength $inputs] == 1} {
-        set next [[lindex $inputs 0] getNet]
-        set gated 0
-      }
-    }
-    if {$next eq ""} {
-      return $chain
-    }
-    lappend chain [list $next $gated]
-    set net $next
-  }
-}
-
 # SRAM clock taps
-# each SRAM is clocked from the net one buffer above the leaf that clocks the
-# registers on its address pins, so it sees its clock about one buffer delay
-# ahead of them and meets its input hold by arrival, not by delay cells.
-# where those registers sit behind a clock gate, the tap is the gate's own
-# clock net, since the SRAM runs on the free clock
+# each SRAM gets a buffer of its own, fed from the tree net that brings its
+# clock about 40 ps ahead of the registers on its address pins, so that its
+# input hold is met by arrival rather than by delay cells
+source [file join [file dirname [info script]] .. common clock_tap.tcl]
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set root [[$block findBTerm clk] getNet]
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach {name net_name} $::rfe_sram_clocks {
   set sram [$block findInst $name]
   set registers [rfe_feeding_registers [$sram findITerm {addr_in[0]}] 0]
   if {[llength $registers] == 0} {
     error "rfe: no register drives the address of $name"
   }
-  set chain [rfe_clock_chain [[[lindex $registers 0] findITerm CLK] getNet]]
-  set tap [lindex $chain 0 0]
-  set first_free 0
-  for {set index 0} {$index < [llength $chain]} {incr index} {
-    if {[lindex $chain $index 1]} {
-      set first_free $index
-    }
+  set arrival [get_property [get_pins [[lindex $registers 0] getName]/CLK] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "rfe: no clock arrival at the address register of $name"
   }
-  if {$first_free > 0} {
-    set tap [lindex $chain $first_free 0]
-  } elseif {[llength $chain] > 1} {
-    set tap [lindex $chain 1 0]
-  }
-  [$sram findITerm clk] connect $tap
-  puts "rfe: $name clocked from [$tap getName], [llength $chain] nets above its registers"
+  rfe_tap $block $root $sram [expr {$arrival - 40.0}] $tap_master
 }
+global_connect
+detailed_placement
 
 # timing repair
 # port budgets count from the built tree, so the constraints are read again
