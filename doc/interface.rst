@@ -292,6 +292,13 @@ read the entry at its bank before the entry was cleared has its B response (or
 was dropped), so that the host may reuse the memory as soon as the next update
 is accepted.
 
+A Send with Invalidate fences the same way, and its lookup response is sent
+when the fence completes. The slice sends that invalidation (``lkq_op`` 1)
+before the lookup of any FPDU that follows the Send in its stream, and the top
+grants no later request of the slice until the invalidation has answered.
+The fence therefore never waits for a placement of the slice that follows the
+Send, and such an FPDU that names the invalidated STag fails with code 1.
+
 Notification and event format
 -----------------------------
 

@@ -81,7 +81,10 @@ FPDUs that need the table, in stream order, each a tagged lookup or a Send
 with Invalidate. It contains these agents and channels:
 
 * the request of each FPDU on ``lkq_*``, granted by the bank in any order
-  between slices and the update port, one at a time
+  between slices and the update port, one at a time. A lookup is sent when its
+  header is parsed, and the invalidation of a Send with Invalidate when the
+  Send is released with a good CRC. No header is parsed while a Send with
+  Invalidate of the slice waits for its release.
 * the table entry, with its valid bit and a generation that changes at every
   write, which names the region
 * the answer on ``lkr_*``, which stays in the return path from the bank read
@@ -95,7 +98,9 @@ with Invalidate. It contains these agents and channels:
 
 A slice that takes an answer it did not wait for, or an answer for another
 request than its oldest one waiting, stops the check with an error, as does a
-completion on the update port without an invalidation waiting.
+completion on the update port without an invalidation waiting. A lookup answer
+is matched against the lookups alone, because ``rfe_place`` counts the answers
+ahead of its invalidation's answer.
 
 .. list-table::
    :header-rows: 1
@@ -139,14 +144,14 @@ Results
      - 2 s
    * - ``stag_table``
      - 2 slices, 1 tag, 2 FPDUs for each slice, with liveness
-     - 190,662
-     - 805,012
-     - 3 s
+     - 65,244
+     - 284,012
+     - 1 s
    * - ``stag_table_banks``
      - 2 slices, 2 tags in 2 banks, 2 FPDUs for each slice, without liveness
-     - 12,208,537
-     - 55,636,203
-     - 82 s
+     - 4,069,854
+     - 19,222,752
+     - 27 s
 
 No run found an error. With two connections in two entries no valid entry is
 ever evicted, so ``ctx_cache_evict`` repeats the model with one entry to
@@ -187,6 +192,9 @@ counterexample for each. Every wrong rule below gave one.
    * - a slice's requests are granted in any order
      - order: answer for a request that was never granted
    * - a slice releases nothing while one of its invalidations is unanswered
+     - deadlock
+   * - a lookup is sent while a Send with Invalidate ahead of it waits for its
+       release
      - deadlock
 
 What the models leave out
@@ -241,16 +249,23 @@ The models need these rules, which the specification must state:
    for its fence, so answers keep their fixed latency and their order.
 #. An FPDU ahead of a Send with Invalidate is released without waiting for the
    invalidation, and only the Send and the FPDUs behind it wait for its answer.
+#. No header behind a Send with Invalidate is parsed, so no lookup behind it is
+   sent, until the Send's invalidation has been sent or the Send dropped.
+   Otherwise the fence counts that lookup, whose placement waits behind the
+   Send, and the Send's answer waits for the fence.
 #. An authorized FPDU that fails its CRC is dropped (``plc_kind`` 2), and the
    drop ends its authorization, because it will never have a B response.
 #. An invalidation of an entry that is not valid completes at once and starts
    no fence.
 
-The first and the eighth rule are now part of the specification (sections
-Release and spill, and Steering-tag lookup). Without the first, a segment of a
+The first, the eighth and the twelfth rule are now part of the
+specification (sections Release and spill, Slice operation and Steering-tag
+lookup). Without the first, a segment of a
 failed connection already past the tracker was placed. Without the eighth, a
 lookup that read the entry up to four cycles before the clear was answered
 after it, and its placement was written after the invalidation had completed.
+Without the twelfth, a Send with Invalidate behind tagged Writes of its own
+segment, with one more Write after it, was never answered.
 
 Test cases
 ----------
@@ -280,6 +295,12 @@ Each counterexample gives a testbench case.
        X, while another lookup of X from slice 1 is answered.
      - The Write is placed, both B responses return, then the invalidation is
        answered and the Send's notification follows.
+   * - writes behind their own Send with Invalidate
+     - Slice 0 receives tagged Writes, a Send with Invalidate of X and more
+       tagged Writes in one segment, one of them to X.
+     - The Send's notification comes once the Writes ahead of it have their B
+       responses. The Writes behind it are placed after it, except the one to
+       X, which fails with code 1.
    * - answers in order
      - A slice sends two lookups back to back, the first to a bank that
        another slice keeps busy and the second to a free bank.

@@ -103,7 +103,10 @@ Stages, in the order a beat passes them:
    the steering-tag lookup of a tagged FPDU as soon as the header is complete.
    The invalidation of a Send with Invalidate is issued by ``rfe_place`` when
    the FPDU is released, after its CRC has passed, so that a corrupted header
-   never invalidates a region. A spilled Send with Invalidate is not parsed and
+   never invalidates a region. After the header of a Send with Invalidate the
+   parser takes no further header until that invalidation has been sent or the
+   Send has been dropped, so no FPDU behind the Send sends its lookup ahead of
+   the invalidation. A spilled Send with Invalidate is not parsed and
    invalidates nothing, and the host acts on it.
 7. ``rfe_staging`` is a ring of 512 rows of 32 bytes (16 KB) in four
    256x128 SRAMs. Even rows lie in bank 0 and odd rows in bank 1, each bank two
@@ -123,7 +126,11 @@ tagged, its lookup has answered. Its ring space is then reclaimed as its bytes
 are read. A failed FPDU is dropped, and its connection goes to the error state,
 where later segments are dropped until the connection is configured again.
 Segments of that connection already past the tracker are dropped by
-``rfe_place``, which reads ``perr`` when it releases each FPDU.
+``rfe_place``, which reads ``perr`` when it releases each FPDU. A segment
+whose connection is already in error when its first FPDU or piece is released
+is dropped whole and gives one kind 4 notification with status 5 at its end,
+as a segment dropped at the tracker does. The segment in which the error is
+found gives none for the FPDUs that follow the error.
 
 An FPDU that does not end in the segment that starts it is spilled: each piece
 of it, marker-free and unparsed (header, payload, pad and CRC as received), is
@@ -259,6 +266,14 @@ are taken in the cycle in which the clear is granted. The invalidation
 completes once the runs that retire that many lookups of every slice have
 finished, where a run finishes when every earlier run of its slice has
 finished.
+
+A slice sends the invalidation of a Send with Invalidate before the lookup of
+any FPDU behind the Send, and the crossbar grants none of the slice's later
+requests until the invalidation has answered. Every lookup that the fence
+counts for the invalidating slice therefore belongs to an FPDU ahead of the
+Send, whose placement leaves before the Send is released, so the fence never
+waits for a placement held behind its own Send. A tagged FPDU behind the Send
+that names the invalidated STag fails with code 1.
 
 
 Lookup pipeline
@@ -578,6 +593,11 @@ Where requests meet
      - an invalidation and a placement authorized by an earlier lookup
      - the invalidation completes only after that placement's authorization
        has ended
+   * - table entry
+     - a Send with Invalidate and a tagged FPDU behind it in the same stream
+     - the FPDU's lookup is sent after the invalidation and granted after it
+       has answered, so it fails with code 1 when it names the invalidated
+       STag. Its notification follows the Send's.
    * - table entry
      - two invalidations of one entry
      - both clear it and both are fenced. Which one sees the valid entry is

@@ -6,7 +6,7 @@ CFLAGS := -std=c11 -O2 -mcx16
 LIMIT := 300
 
 CTX_WRONG := WRONG_PIN_FLAG WRONG_VICTIM_IGNORES_PIN WRONG_CONFIG_EARLY WRONG_NO_WRITE_BACK WRONG_PLACE_IGNORES_ERROR WRONG_HOLD_SPILL
-STAG_WRONG := WRONG_FENCE_FROM_ANSWER WRONG_GRANT_ANY_ORDER WRONG_RELEASE_WAITS_INVALIDATE
+STAG_WRONG := WRONG_FENCE_FROM_ANSWER WRONG_GRANT_ANY_ORDER WRONG_RELEASE_WAITS_INVALIDATE WRONG_LOOKUP_PASSES_INVALIDATE
 
 .PHONY: all ctx_cache stag_table wrong
 .SECONDARY:

@@ -8,6 +8,7 @@ const
   WRONG_FENCE_FROM_ANSWER: false;
   WRONG_GRANT_ANY_ORDER: false;
   WRONG_RELEASE_WAITS_INVALIDATE: false;
+  WRONG_LOOKUP_PASSES_INVALIDATE: false;
 
 type
   slice_t: scalarset(SLICES);
@@ -15,7 +16,7 @@ type
   index_t: 0..DEPTH-1;
   count_t: 0..DEPTH;
   op_t: enum { LOOKUP, INVALIDATE };
-  phase_t: enum { REQUESTED, GRANTED, ANSWERED, WRITING };
+  phase_t: enum { HELD, REQUESTED, GRANTED, ANSWERED, WRITING };
 
   -- one FPDU of a slice that needs the table, in stream order
   request_t: record
@@ -189,21 +190,48 @@ begin
   undefine fence.answer;
 end;
 
--- slice: parsed header of a tagged FPDU, or of a Send with Invalidate
+-- slice: parsed header of a tagged FPDU, whose lookup is sent at once, or of
+-- a Send with Invalidate, whose invalidation waits for its release. No header
+-- is parsed while a Send with Invalidate waits for its release.
 ruleset s: slice_t; op: op_t; t: tag_t do
-  rule "slice issues a request"
+  rule "slice parses a header"
     slices[s].count < DEPTH
+    & (WRONG_LOOKUP_PASSES_INVALIDATE
+       | !exists j: index_t do
+            j < slices[s].count & slices[s].requests[j].phase = HELD
+          endexists)
   ==>
   begin
     alias q: slices[s]; r: slices[s].requests[slices[s].count] do
       r.op := op;
       r.tag := t;
-      r.phase := REQUESTED;
+      if op = LOOKUP then
+        r.phase := REQUESTED;
+      else
+        r.phase := HELD;
+      endif;
       undefine r.pass;
       undefine r.gen;
       r.fenced := false;
       q.count := q.count + 1;
     endalias;
+  end;
+end;
+
+-- slice: a Send with Invalidate that is the oldest FPDU left sends its
+-- invalidation once its CRC has passed, and is dropped otherwise
+ruleset s: slice_t; i: index_t; crc_ok: boolean do
+  rule "slice releases a Send with Invalidate"
+    i < slices[s].count
+    & slices[s].requests[i].phase = HELD
+    & oldest_unreleased(s, i)
+  ==>
+  begin
+    if crc_ok then
+      slices[s].requests[i].phase := REQUESTED;
+    else
+      remove_request(s, i);
+    endif;
   end;
 end;
 
@@ -316,9 +344,11 @@ ruleset s: slice_t do
     found: boolean;
   begin
     alias q: slices[s]; a: slices[s].returning[0] do
+      -- rfe_place counts lookup answers apart from the invalidation's answer
       found := false;
       for i: index_t do
-        if !found & i < q.count & q.requests[i].phase = GRANTED then
+        if !found & i < q.count & !(a.op = LOOKUP & q.requests[i].op = INVALIDATE)
+           & q.requests[i].phase = GRANTED then
           found := true;
           assert q.requests[i].op = a.op & q.requests[i].tag = a.tag
             "order: answer for a request other than the oldest one waiting";
@@ -326,7 +356,8 @@ ruleset s: slice_t do
           q.requests[i].pass := a.pass;
           q.requests[i].gen := a.gen;
           q.requests[i].fenced := a.fenced;
-        elsif !found & i < q.count & q.requests[i].phase = REQUESTED then
+        elsif !found & i < q.count & !(a.op = LOOKUP & q.requests[i].op = INVALIDATE)
+              & q.requests[i].phase = REQUESTED then
           found := true;
           error "order: answer for a request that was never granted";
         endif;
@@ -352,6 +383,7 @@ ruleset s: slice_t; i: index_t; crc_ok: boolean do
     & slices[s].requests[i].phase = ANSWERED
     & oldest_unreleased(s, i)
     & (crc_ok | (slices[s].requests[i].op = LOOKUP & slices[s].requests[i].pass))
+    & (crc_ok | slices[s].requests[i].op = LOOKUP)
     & !(WRONG_RELEASE_WAITS_INVALIDATE
         & exists j: index_t do
             j < slices[s].count & slices[s].requests[j].op = INVALIDATE

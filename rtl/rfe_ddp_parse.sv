@@ -40,6 +40,7 @@ module rfe_ddp_parse (
   input  logic [31:0]  inv_stag,
   input  logic [15:0]  inv_pd,
   output logic         inv_sent,
+  input  logic         inv_skip,
 
   output logic         dsc_valid,
   input  logic         dsc_room,
@@ -216,8 +217,13 @@ module rfe_ddp_parse (
   // A header waits while the result queue or the request skid is full, or while
   // placement asks for an invalidation, whether or not it needs a lookup itself,
   // so that hdr_ready comes from flops only.
+  // Headers also wait from a Send with Invalidate until placement has sent its
+  // invalidation or dropped it. A lookup sent earlier would read the entry before
+  // the clear, and the fence would then wait for a placement that is itself held
+  // behind the Send.
 
   logic [4:0]   outstanding;
+  logic         inv_hold;
   logic         lk_room;
   logic         lk_issue;
   logic         inv_issue;
@@ -238,7 +244,7 @@ module rfe_ddp_parse (
   logic         skid_gclk;
   logic         lkq_gclk;
 
-  assign lk_room = (outstanding < 5'd16) && !skid_valid && !inv_req;
+  assign lk_room = (outstanding < 5'd16) && !skid_valid && !inv_req && !inv_hold;
   assign dsc_free = !dsc_valid || dsc_room;
   assign hdr_ready = dsc_free && lk_room;
   assign p_advance = hdr_valid && hdr_ready;
@@ -252,10 +258,16 @@ module rfe_ddp_parse (
       outstanding <= '0;
       lk_sent <= 1'b0;
       inv_sent <= 1'b0;
+      inv_hold <= 1'b0;
     end else begin
       outstanding <= outstanding + {4'd0, lk_issue} - {4'd0, lk_pop};
       lk_sent <= lk_issue;
       inv_sent <= inv_issue;
+      if (p_advance && need_invalidate) begin
+        inv_hold <= 1'b1;
+      end else if (inv_sent || inv_skip) begin
+        inv_hold <= 1'b0;
+      end
     end
   end
 

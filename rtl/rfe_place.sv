@@ -87,10 +87,13 @@ module rfe_place #(
   output logic         ctx_err_valid,
   output logic [3:0]   ctx_err_entry,
 
+  output logic         inv_skip,
+
   output logic         sts_header,
   output logic         sts_msn,
   output logic         sts_lookup,
-  output logic         sts_spill
+  output logic         sts_spill,
+  output logic         sts_drop
 );
 
   localparam int RUN_NONE = 0;
@@ -626,6 +629,15 @@ module rfe_place #(
   assign s1_free = !spare_valid;
   assign item_free = !item_valid || item_take;
   assign silent = d.perr || dead[d.entry];
+
+  // A segment whose connection was already in error at its first descriptor is
+  // dropped whole and reported at its end, like a segment dropped at the tracker.
+  logic          seg_begin;
+  logic          seg_quiet;
+  logic          quiet_now;
+  logic          seq_sts_drop;
+
+  assign quiet_now = seg_begin ? silent : seg_quiet;
   assign crc_bad = !v_ok;
   logic          inv_go;
   logic          inv_ready;
@@ -694,6 +706,7 @@ module rfe_place #(
     seq_sts_msn = 1'b0;
     seq_sts_lookup = 1'b0;
     seq_sts_spill = 1'b0;
+    seq_sts_drop = 1'b0;
 
     if (s1_free && d_valid && x_valid) begin
       if (d.seg) begin
@@ -703,15 +716,14 @@ module rfe_place #(
         end_pop = 1'b1;
         rel_now = 1'b1;
         seq_pos_next = (x.pos + 15'd31) & 15'h7fe0;
-        if (x.drop) begin
-          if (!silent) begin
-            next_item_valid = 1'b1;
-            next_item.evt.valid = 1'b1;
-            next_item.evt.kind = 3'd4;
-            next_item.evt.status = 3'd5;
-            next_item.evt.opcode = 4'd0;
-            next_item.evt.last = 1'b0;
-          end
+        if (x.drop || quiet_now) begin
+          next_item_valid = 1'b1;
+          next_item.evt.valid = 1'b1;
+          next_item.evt.kind = 3'd4;
+          next_item.evt.status = 3'd5;
+          next_item.evt.opcode = 4'd0;
+          next_item.evt.last = 1'b0;
+          seq_sts_drop = 1'b1;
         end
       end else if (!x.seg) begin
         // an FPDU, or the last piece of a spilled one, that ends here
@@ -872,6 +884,10 @@ module rfe_place #(
       sts_msn <= 1'b0;
       sts_lookup <= 1'b0;
       sts_spill <= 1'b0;
+      sts_drop <= 1'b0;
+      seg_begin <= 1'b1;
+      seg_quiet <= 1'b0;
+      inv_skip <= 1'b0;
     end else begin
       if (item_free) begin
         item_valid <= spare_valid || next_item_valid;
@@ -893,6 +909,14 @@ module rfe_place #(
       sts_msn <= seq_sts_msn;
       sts_lookup <= seq_sts_lookup;
       sts_spill <= seq_sts_spill;
+      sts_drop <= seq_sts_drop;
+      if (dsc_pop) begin
+        seg_begin <= d.seg;
+        if (seg_begin) begin
+          seg_quiet <= silent;
+        end
+      end
+      inv_skip <= inv_pop && !inv_finish;
     end
   end
 

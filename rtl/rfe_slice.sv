@@ -247,6 +247,7 @@ module rfe_slice #(
   logic [31:0]  inv_stag;
   logic [15:0]  inv_pd;
   logic         inv_sent;
+  logic         inv_skip;
 
   // lookup responses enter a register first
   logic         lkr_valid_q;
@@ -257,11 +258,16 @@ module rfe_slice #(
   // status strobes
   logic         sts_crc_error;
   logic         sts_drop;
+  logic         tracker_drop;
+  logic         place_drop;
   logic         sts_miss;
   logic         sts_header;
   logic         sts_msn;
   logic         sts_lookup;
   logic         sts_spill;
+
+  // segments dropped at the tracker, or by placement once their connection failed
+  assign sts_drop = tracker_drop || place_drop;
 
   rfe_ingress u_ingress (
     .clk        (clk),
@@ -410,7 +416,7 @@ module rfe_slice #(
     .tw_remain      (tw_remain),
     .tw_pos         (tw_pos),
     .tw_crc_state   (tw_crc_state),
-    .sts_drop       (sts_drop),
+    .sts_drop       (tracker_drop),
     .sts_crc_error  (sts_crc_error)
   );
 
@@ -555,6 +561,7 @@ module rfe_slice #(
     .inv_stag           (inv_stag),
     .inv_pd             (inv_pd),
     .inv_sent           (inv_sent),
+    .inv_skip           (inv_skip),
     .dsc_valid          (dsc_valid),
     .dsc_room           (dsc_room),
     .dsc_seg            (dsc_seg),
@@ -653,6 +660,7 @@ module rfe_slice #(
     .inv_stag        (inv_stag),
     .inv_pd          (inv_pd),
     .inv_sent        (inv_sent),
+    .inv_skip        (inv_skip),
     .wr_count        (wr_count),
     .free_row        (free_row),
     .stg_rd_en       (stg_rd_en),
@@ -677,6 +685,7 @@ module rfe_slice #(
     .ctx_rel_entry   (ctx_rel_entry),
     .ctx_err_valid   (ctx_err_valid),
     .ctx_err_entry   (ctx_err_entry),
+    .sts_drop        (place_drop),
     .sts_header      (sts_header),
     .sts_msn         (sts_msn),
     .sts_lookup      (sts_lookup),

@@ -75,6 +75,7 @@ module rfe_place_tb;
   logic         sts_msn;
   logic         sts_lookup;
   logic         sts_spill;
+  logic         sts_drop;
 
   logic         stg_wr_en;
   logic [8:0]   stg_wr_row;
@@ -136,6 +137,7 @@ module rfe_place_tb;
   logic [31:0]  inv_stag;
   logic [15:0]  inv_pd;
   logic         inv_sent;
+  logic         inv_skip;
 
   rfe_fpdu_align u_align (.*);
   rfe_ddp_parse u_parse (.*);
@@ -469,6 +471,10 @@ module rfe_place_tb;
     bit lk;
     bit inv;
     int run;
+    bit quiet;
+    // a segment that reaches placement after its connection failed is dropped
+    // whole and reported once at its end
+    quiet = k.dead;
     foreach (k.fpdus[i]) begin
       Fpdu f;
       f = k.fpdus[i];
@@ -581,6 +587,9 @@ module rfe_place_tb;
       if (k.fpdus[i].start < b && k.fpdus[i].stop > b) begin
         k.known = 0;
       end
+    end
+    if (quiet) begin
+      expect_evt(4, k.id, 0, 0, 5, 0, 0, 0, 0, 0, runs_expected - 1);
     end
   endfunction
 
@@ -721,7 +730,7 @@ module rfe_place_tb;
     end
   endtask
 
-  task automatic send_drop(Conn k, bit disabled);
+  task automatic send_drop(Conn k);
     Pass cur;
     cur = new();
     cur.count = 0;
@@ -733,9 +742,7 @@ module rfe_place_tb;
     segments++;
     cur.segment = segments;
     pass_q.push_back(cur);
-    if (disabled && !k.dead) begin
-      expect_evt(4, k.id, 0, 0, 5, 0, 0, 0, 0, 0, runs_expected - 1);
-    end
+    expect_evt(4, k.id, 0, 0, 5, 0, 0, 0, 0, 0, runs_expected - 1);
   endtask
 
   // drivers
@@ -1186,8 +1193,12 @@ module rfe_place_tb;
     k = conns[7];
     add_send(k, 3, 0, 10, 0);
     send_whole(k, 1);
-    send_drop(conns[8], 1);
-    send_drop(conns[3], 1);
+    send_drop(conns[8]);
+    send_drop(conns[3]);
+    // a segment of the failed connection that passed the tracker before the failure
+    k = conns[3];
+    add_send(k, 3, 40, 40, 0);
+    send_whole(k, 1);
     // a length above 8,184 loses framing: the FPDU before it is kept, the rest of the segment goes
     k = conns[9];
     add_write(k, 7, 0, 100, 100, -1);
