@@ -556,7 +556,12 @@ piece and each error gives one notification. 64-byte Sends on four slices
 arrive at 0.5 per cycle on each slice, 2 per cycle in all, so they are carried
 at half rate, 544 Gb/s. Sends
 bind when their rate over the engine passes 1.0625 G/s, which at 800 Gb/s is
-the case for Send FPDUs of less than 94 bytes on average.
+the case for Send FPDUs of less than 94 bytes on average. A slice passes at
+most four notifications every seven cycles, because its finished
+notifications wait in four entries beside its write port and each entry's
+hand-over to the output at the west end takes seven cycles, with a register
+at each end of the strip. The full rate therefore needs notifications from at
+least two slices.
 
 Where requests meet
 -------------------
@@ -931,8 +936,10 @@ four table banks. The banks stand upright (R0, pins facing west) on the south
 core edge, each under its slice at 30% of the slice's width, with its check
 logic and host address adder to the west and its write port and skid stage
 to the east. The crossbar runs along the rows above the banks. The APB
-bridge, registers, update and notification logic sit at the west end by the
-west pins.
+bridge, registers, update logic and notification output sit at the west end
+by the west pins. Each slice's event queue and its completion handshake sit
+beside that slice's write port, so that no signal crosses the strip and comes
+back in one cycle.
 
 .. list-table::
    :header-rows: 1

@@ -21,126 +21,155 @@ module rfe_notify (
 );
 
   // slice and ring_offset are filled here and bits 127:123 are reserved,
-  // so only the remaining fields are stored. The stamp is the count of runs
-  // accepted with and before the event.
+  // so only the remaining fields are stored
   typedef struct packed {
     logic [3:0]  qn;
     logic [96:0] body;
     logic [3:0]  kind;
-    logic [7:0]  stamp;
   } event_t;
 
-  event_t [3:0][1:0] queue;
-  logic [3:0][1:0]  queue_gclk;
-  logic             ntf_gclk;
-  logic [3:0]       wr_ptr;
-  logic [3:0]       rd_ptr;
-  logic [3:0][1:0]  queue_count;
-  logic [3:0]       push;
-  logic [3:0]       pop;
-  event_t [3:0]     head;
-  logic [3:0][7:0]  accepted;
-  logic [3:0][7:0]  completed;
-  logic [3:0]       write_error;
-  logic [3:0][15:0] ring_offset;
-  logic [3:0]       eligible;
-  logic [3:0]       candidates;
-  logic [3:0]       pick;
-  logic [1:0]       last_pick;
-  logic             accept;
-  logic             offered;
-  logic             out_free;
-  logic             skid_valid;
-  logic [127:0]     skid_data;
-  logic             skid_gclk;
+  // a finished notification without its slice index and reserved bits
+  typedef struct packed {
+    logic [3:0]  qn;
+    logic [15:0] ring_offset;
+    logic [80:0] upper;
+    logic [2:0]  status;
+    logic [12:0] lower;
+    logic [3:0]  kind;
+  } word_t;
 
-  // event queue per slice, each event stamped with the runs accepted so far
+  // The completion handshake of each slice sits beside its write port, and
+  // its finished words wait in a four-entry buffer that the west end reads.
+  // The handshake keeps the stamps, ring lengths and pointers of its events
+  // apart from their data, so that it stays beside the port while the wide
+  // queue and buffer lie anywhere along the strip. Every signal crosses the
+  // strip from a flop to a flop, and each end decides only from registers
+  // of its own, so a slice gives at most four words every seven cycles.
+  localparam int OUT_DEPTH = 4;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      push[s] = evt_valid[s] & evt_ready[s];
-      head[s] = queue[s][rd_ptr[s]];
-      eligible[s] = (queue_count[s] != 2'd0) & (head[s].stamp == completed[s]);
-    end
-  end
-
-  // the event at its boundary holds run completion so that a later run's
-  // write error is not taken into this event
-  assign done_hold = eligible;
+  word_t [3:0][OUT_DEPTH-1:0] out_word;
+  logic [3:0][2:0]            out_wr;
+  logic [3:0][2:0]            out_rd;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    for (genvar e = 0; e < 2; e++) begin : g_entry
-      event_t entry;
+    event_t [1:0] queue;
+    logic [1:0][7:0] stamp;
+    logic [1:0]   ring;
+    logic [1:0][9:0] ring_units;
+    logic         wr_ptr;
+    logic         rd_ptr;
+    logic         data_wr_ptr;
+    logic         data_rd_ptr;
+    logic         data_pop;
+    logic [2:0]   data_out_wr;
+    logic [2:0]   claimed;
+    logic         word_error;
+    logic [15:0]  word_offset;
+    logic [1:0]   queue_count;
+    logic         push;
+    logic         pop;
+    logic [7:0]   accepted;
+    logic [7:0]   completed;
+    logic         write_error;
+    logic         eligible;
+    logic [2:0]   rd_seen;
+    logic         out_full;
+    logic [4:0]   size_copy;
+    logic         offset_gclk;
+    logic [15:0]  offset;
+    logic [15:0]  mask;
+    logic         length_set;
+    event_t       head;
+    word_t        word;
+
+    assign push = evt_valid[s] & evt_ready[s];
+    assign eligible = (queue_count != 2'd0) & (stamp[rd_ptr] == completed);
+    assign pop = eligible & !out_full;
+
+    // the event at its boundary holds run completion so that a later run's
+    // write error is not taken into this event
+    assign done_hold[s] = eligible;
+
+    // event stamps and ring lengths
+    // the stamp is taken with the event, and an event of kind 2 or 3 with a
+    // length reports exactly one ring run
+    assign length_set = evt_data[s][102:89] != 14'd0;
+
+    for (genvar e = 0; e < 2; e++) begin : g_stamp
+      logic stamp_gclk;
 
       rfe_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push[s] & (wr_ptr[s] == 1'(e))),
+        .enable    (push & (wr_ptr == 1'(e))),
         .test_mode (test_mode),
-        .gclk      (queue_gclk[s][e])
+        .gclk      (stamp_gclk)
       );
 
-      always_ff @(posedge queue_gclk[s][e]) begin
-        entry <= '{qn: evt_data[s][122:119], body: evt_data[s][102:6], kind: evt_data[s][3:0],
-                   stamp: accepted[s] + {7'd0, run_accept[s]}};
+      always_ff @(posedge stamp_gclk) begin
+        stamp[e] <= accepted + {7'd0, run_accept[s]};
+        ring[e] <= ((evt_data[s][3:0] == 4'd2) | (evt_data[s][3:0] == 4'd3)) & length_set;
+        ring_units[e] <= 10'((15'(evt_data[s][102:89]) + 15'd31) >> 5);
       end
-
-      assign queue[s][e] = entry;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_ptr <= '0;
-      rd_ptr <= '0;
-      queue_count <= '0;
-      evt_ready <= '0;
-      accepted <= '0;
-      completed <= '0;
-      write_error <= '0;
-    end else begin
-      for (int s = 0; s < 4; s++) begin
+    // finished words waiting for the west end
+    // the room is registered, counting the words claimed up to this cycle
+    // and the read pointer as last seen, and a late read pointer only
+    // understates it
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wr_ptr <= 1'b0;
+        rd_ptr <= 1'b0;
+        queue_count <= '0;
+        evt_ready[s] <= 1'b0;
+        accepted <= '0;
+        completed <= '0;
+        write_error <= 1'b0;
+        claimed <= '0;
+        rd_seen <= '0;
+        out_full <= 1'b0;
+      end else begin
         logic [1:0] count_next;
-        count_next = queue_count[s] + {1'b0, push[s]} - {1'b0, pop[s]};
-        queue_count[s] <= count_next;
+        logic [2:0] out_next;
+        count_next = queue_count + {1'b0, push} - {1'b0, pop};
+        out_next = claimed + {2'd0, pop};
+        queue_count <= count_next;
         evt_ready[s] <= count_next != 2'd2;
-        if (push[s]) begin
-          wr_ptr[s] <= ~wr_ptr[s];
+        if (push) begin
+          wr_ptr <= ~wr_ptr;
         end
-        if (pop[s]) begin
-          rd_ptr[s] <= ~rd_ptr[s];
+        if (pop) begin
+          rd_ptr <= ~rd_ptr;
         end
-        accepted[s] <= accepted[s] + {7'd0, run_accept[s]};
-        completed[s] <= completed[s] + {7'd0, run_done[s]};
-        if (pop[s]) begin
-          write_error[s] <= 1'b0;
+        accepted <= accepted + {7'd0, run_accept[s]};
+        completed <= completed + {7'd0, run_done[s]};
+        if (pop) begin
+          write_error <= 1'b0;
         end else if (run_done[s] && run_done_error[s]) begin
-          write_error[s] <= 1'b1;
+          write_error <= 1'b1;
         end
+        claimed <= out_next;
+        rd_seen <= out_rd[s];
+        out_full <= (out_next - rd_seen) == 3'(OUT_DEPTH);
       end
     end
-  end
 
-  // ring offsets. An event may reach the queue after later runs of its
-  // slice have started, so its stamp can count runs beyond its own, and the
-  // offset of the last ring run done is not always its own. Each event of
-  // kind 2 or 3 with a length reports exactly one ring run, in order, so its
-  // offset is counted again here from the lengths of the ring events before
-  // it, as the write port counts the units of the ring runs.
-  logic [3:0] ring_event;
+    // ring offsets. An event may reach the queue after later runs of its
+    // slice have started, so its stamp can count runs beyond its own, and
+    // the offset of the last ring run done is not always its own. Ring
+    // events report their runs in order, so the offset is counted again
+    // here from the lengths of the ring events before it, as the write port
+    // counts the units of the ring runs. RING_SIZE is copied here because
+    // its register lies at the west end.
+    always_ff @(posedge clk) begin
+      size_copy <= ring_size[s];
+    end
 
-  for (genvar s = 0; s < 4; s++) begin : g_offset
-    logic        offset_gclk;
-    logic [15:0] offset;
-    logic [15:0] mask;
-    logic [9:0]  units;
+    assign mask = 16'((17'd1 << size_copy) - 17'd1);
 
-    assign ring_event[s] = ((head[s].kind == 4'd2) | (head[s].kind == 4'd3)) & (head[s].body[96:83] != 14'd0);
-    assign mask = 16'((17'd1 << ring_size[s]) - 17'd1);
-    assign units = 10'((15'(head[s].body[96:83]) + 15'd31) >> 5);
-
-    rfe_clock_gate u_gate (
+    rfe_clock_gate u_offset_gate (
       .clk       (clk),
-      .enable    ((pop[s] & ring_event[s]) | !rst_n),
+      .enable    ((pop & ring[rd_ptr]) | !rst_n),
       .test_mode (test_mode),
       .gclk      (offset_gclk)
     );
@@ -148,41 +177,145 @@ module rfe_notify (
     always_ff @(posedge offset_gclk) begin
       if (!rst_n) begin
         offset <= '0;
-      end else if (pop[s] & ring_event[s]) begin
-        offset <= (offset + {6'd0, units}) & mask;
+      end else if (pop & ring[rd_ptr]) begin
+        offset <= (offset + {6'd0, ring_units[rd_ptr]}) & mask;
       end
     end
 
-    assign ring_offset[s] = offset;
+    // event data
+    // the data queue keeps pointers of its own, which follow the stamps'
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic   entry_gclk;
+      event_t entry;
+
+      rfe_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push & (data_wr_ptr == 1'(e))),
+        .test_mode (test_mode),
+        .gclk      (entry_gclk)
+      );
+
+      always_ff @(posedge entry_gclk) begin
+        entry <= '{qn: evt_data[s][122:119], body: evt_data[s][102:6], kind: evt_data[s][3:0]};
+      end
+
+      assign queue[e] = entry;
+    end
+
+    // the data side takes each pop a cycle later, with the status and ring
+    // offset of the event registered at the pop, so that no gate of the
+    // handshake drives the data side
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        data_wr_ptr <= 1'b0;
+        data_rd_ptr <= 1'b0;
+        data_pop <= 1'b0;
+        data_out_wr <= '0;
+      end else begin
+        data_pop <= pop;
+        if (push) begin
+          data_wr_ptr <= ~data_wr_ptr;
+        end
+        if (data_pop) begin
+          data_rd_ptr <= ~data_rd_ptr;
+          data_out_wr <= data_out_wr + 3'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        word_error <= write_error;
+        word_offset <= ring[rd_ptr] ? offset : 16'd0;
+      end
+    end
+
+    assign head = queue[data_rd_ptr];
+    assign out_wr[s] = data_out_wr;
+
+    // finished word
+    // an event of kind 2 or 3 with length 0 has no ring run, so it takes no
+    // ring offset
+    always_comb begin
+      word.qn = head.qn;
+      word.ring_offset = word_offset;
+      word.upper = head.body[96:16];
+      word.status = head.body[15:13];
+      if (word_error && head.body[15:13] == 3'd0) begin
+        word.status = 3'd6;
+      end
+      word.lower = head.body[12:0];
+      word.kind = head.kind;
+    end
+
+    for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out
+      logic  out_gclk;
+      word_t stored;
+
+      rfe_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (data_pop & (data_out_wr[1:0] == 2'(e))),
+        .test_mode (test_mode),
+        .gclk      (out_gclk)
+      );
+
+      always_ff @(posedge out_gclk) begin
+        stored <= word;
+      end
+
+      assign out_word[s][e] = stored;
+    end
   end
 
   // round robin onto ntf
   // ntf_ready arrives late at the west edge, so it reaches only the output
-  // register and its skid there. The queues under the slices are popped
-  // while the skid is empty, which is known from a flop.
+  // register and its skid there. A word is taken while the skid is empty,
+  // which is known from a flop. A slice is waiting when the write pointer
+  // seen a cycle before is ahead of the read pointer after this cycle's
+  // take, so that the pick decides from registers here.
+
+  logic [3:0][2:0] wr_seen;
+  logic [3:0]      waiting;
+  logic [3:0]      candidates;
+  logic [3:0]      pick;
+  logic [3:0]      take;
+  logic [1:0]      last_pick;
+  logic            accept;
+  logic            offered;
+  logic            out_free;
+  logic            skid_valid;
+  logic [127:0]    skid_data;
+  logic            skid_gclk;
+  logic            ntf_gclk;
 
   assign out_free = !ntf_valid | ntf_ready;
   assign accept = !skid_valid;
-  assign offered = accept & (eligible != 4'd0);
+  assign offered = accept & (waiting != 4'd0);
 
   always_comb begin
     logic [3:0] above;
     for (int s = 0; s < 4; s++) begin
-      above[s] = eligible[s] & (s > int'(last_pick));
+      above[s] = waiting[s] & (s > int'(last_pick));
     end
-    candidates = (above != 4'd0) ? above : eligible;
+    candidates = (above != 4'd0) ? above : waiting;
     pick = candidates & (~candidates + 4'd1);
-    pop = accept ? pick : 4'd0;
+    take = accept ? pick : 4'd0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      wr_seen <= '0;
+      out_rd <= '0;
+      waiting <= '0;
       ntf_valid <= 1'b0;
       skid_valid <= 1'b0;
       last_pick <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (pop[s]) begin
+        wr_seen[s] <= out_wr[s];
+        out_rd[s] <= out_rd[s] + {2'd0, take[s]};
+        waiting[s] <= wr_seen[s] != (out_rd[s] + {2'd0, take[s]});
+        if (take[s]) begin
           last_pick <= 2'(s);
         end
       end
@@ -209,35 +342,24 @@ module rfe_notify (
     .gclk      (skid_gclk)
   );
 
-  // the picked head, one-hot. The wide fields are taken straight from the
-  // picked entry, which saves the queue read mux on them.
-
+  // the picked word, one-hot
   logic [127:0] chosen;
 
   always_comb begin
     chosen = '0;
     for (int s = 0; s < 4; s++) begin
-      logic [2:0] status;
-      logic       ring_kind;
-      status = head[s].body[15:13];
-      if (write_error[s] && status == 3'd0) begin
-        status = 3'd6;
-      end
-      // an event of kind 2 or 3 with length 0 has no ring run, so it takes
-      // no ring offset
-      ring_kind = ring_event[s];
-      if (pick[s]) begin
-        chosen[118:103] = chosen[118:103] | (ring_kind ? ring_offset[s] : 16'd0);
-        chosen[21:19] = chosen[21:19] | status;
-        chosen[5:4] = chosen[5:4] | 2'(s);
-        chosen[3:0] = chosen[3:0] | head[s].kind;
-      end
-      for (int e = 0; e < 2; e++) begin
-        if (pick[s] && rd_ptr[s] == 1'(e)) begin
-          chosen[122:119] = chosen[122:119] | queue[s][e].qn;
-          chosen[102:22] = chosen[102:22] | queue[s][e].body[96:16];
-          chosen[18:6] = chosen[18:6] | queue[s][e].body[12:0];
+      for (int e = 0; e < OUT_DEPTH; e++) begin
+        if (pick[s] && out_rd[s][1:0] == 2'(e)) begin
+          chosen[122:119] = chosen[122:119] | out_word[s][e].qn;
+          chosen[118:103] = chosen[118:103] | out_word[s][e].ring_offset;
+          chosen[102:22] = chosen[102:22] | out_word[s][e].upper;
+          chosen[21:19] = chosen[21:19] | out_word[s][e].status;
+          chosen[18:6] = chosen[18:6] | out_word[s][e].lower;
+          chosen[3:0] = chosen[3:0] | out_word[s][e].kind;
         end
+      end
+      if (pick[s]) begin
+        chosen[5:4] = chosen[5:4] | 2'(s);
       end
     end
   end

@@ -60,6 +60,8 @@ module rfe_table_update (
 
   logic [3:0]      check_done;
   logic [3:0][2:0] check_status;
+  logic [3:0]      fence_short;
+  logic            fence_settled;
   logic            fence_met;
   logic            write_hold;
   logic [3:0]      clear_pick;
@@ -87,14 +89,25 @@ module rfe_table_update (
     clear_pick = inv_clear & (~inv_clear + 4'd1);
   end
 
-  always_comb begin
-    fence_met = 1'b1;
-    for (int s = 0; s < 4; s++) begin
-      if ($signed(finished_count[s] - fence_target[s]) < 0) begin
-        fence_met = 1'b0;
-      end
+  // each slice's comparison is registered beside its finished count, which
+  // lies by that slice's write port. The comparison of the first FENCE
+  // cycle still holds the old target, so it is not used, and a late
+  // comparison only holds the fence one cycle longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_settled <= 1'b0;
+    end else begin
+      fence_settled <= state == FENCE;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      fence_short[s] <= $signed(finished_count[s] - fence_target[s]) < 0;
+    end
+  end
+
+  assign fence_met = fence_settled & (fence_short == 4'd0);
 
   // bank writes
 

@@ -467,6 +467,25 @@ module rfe_top (
     .inv_rsp_status (inv_rsp_status)
   );
 
+  // table write data
+  // registered again before the banks, because the zero select of the
+  // update unit sits by the update port at the west end. A granted write
+  // holds its word from the grant through the bank's write cycle, so the
+  // banks still write the word of the grant.
+  logic [127:0] table_wdata;
+  logic         table_wdata_gclk;
+
+  rfe_clock_gate u_table_wdata_gate (
+    .clk       (clk),
+    .enable    (wr_valid != 4'd0),
+    .test_mode (test_mode),
+    .gclk      (table_wdata_gclk)
+  );
+
+  always_ff @(posedge table_wdata_gclk) begin
+    table_wdata <= wr_data;
+  end
+
   rfe_stag_bank u_bank0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -482,7 +501,7 @@ module rfe_top (
     .fwd_len    (fwd_len[0]),
     .fwd_zero   (fwd_zero[0]),
     .fwd_range  (fwd_range[0]),
-    .wr_data    (wr_data),
+    .wr_data    (table_wdata),
     .res_valid  (res_valid[0]),
     .res_slice  (res_slice[0]),
     .res_op     (res_op[0]),
@@ -506,7 +525,7 @@ module rfe_top (
     .fwd_len    (fwd_len[1]),
     .fwd_zero   (fwd_zero[1]),
     .fwd_range  (fwd_range[1]),
-    .wr_data    (wr_data),
+    .wr_data    (table_wdata),
     .res_valid  (res_valid[1]),
     .res_slice  (res_slice[1]),
     .res_op     (res_op[1]),
@@ -530,7 +549,7 @@ module rfe_top (
     .fwd_len    (fwd_len[2]),
     .fwd_zero   (fwd_zero[2]),
     .fwd_range  (fwd_range[2]),
-    .wr_data    (wr_data),
+    .wr_data    (table_wdata),
     .res_valid  (res_valid[2]),
     .res_slice  (res_slice[2]),
     .res_op     (res_op[2]),
@@ -554,7 +573,7 @@ module rfe_top (
     .fwd_len    (fwd_len[3]),
     .fwd_zero   (fwd_zero[3]),
     .fwd_range  (fwd_range[3]),
-    .wr_data    (wr_data),
+    .wr_data    (table_wdata),
     .res_valid  (res_valid[3]),
     .res_slice  (res_slice[3]),
     .res_op     (res_op[3]),

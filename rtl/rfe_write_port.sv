@@ -72,17 +72,24 @@ module rfe_write_port (
 
   // ring registers copied beside the port
   // rfe_regs can lie at the other end of the strip, so the ring logic reads
-  // these copies, one cycle behind the registers. Software sets base and size
-  // before the ring is used, and a late read pointer only understates the
-  // room.
+  // these copies, two cycles behind the registers. The relay stage splits
+  // the hop, so that the copies stay beside the logic that reads them.
+  // Software sets base and size before the ring is used, and a late read
+  // pointer only understates the room.
+  logic [63:12] base_relay;
+  logic [4:0]   size_relay;
+  logic [15:0]  rd_relay;
   logic [63:12] base_copy;
   logic [4:0]   size_copy;
   logic [15:0]  rd_copy;
 
   always_ff @(posedge clk) begin
-    base_copy <= ring_base;
-    size_copy <= ring_size;
-    rd_copy <= ring_rd;
+    base_relay <= ring_base;
+    size_relay <= ring_size;
+    rd_relay <= ring_rd;
+    base_copy <= base_relay;
+    size_copy <= size_relay;
+    rd_copy <= rd_relay;
   end
 
   // input buffer
@@ -252,7 +259,7 @@ module rfe_write_port (
     if (!rst_n) begin
       ring_free <= '0;
     end else begin
-      ring_free <= ring_mask - ((ring_wr - rd_copy) & ring_mask);
+      ring_free <= (rd_copy - ring_wr - 16'd1) & ring_mask;
     end
   end
 

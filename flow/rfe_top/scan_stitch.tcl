@@ -85,6 +85,37 @@ proc scan_pin_centre {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# order of a half strip
+# the flops are taken in bands of distance from the scan_in pin, across the
+# band in alternate directions. Each SI hop loads its flop's functional QN
+# net, so the band height is set for the shortest hops, the square root of
+# three times the area per flop.
+proc scan_snake {entries pin_y climb} {
+  set count [llength $entries]
+  if {$count < 2} {
+    return $entries
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ds [lmap entry $entries {expr {abs([lindex $entry 2] - $pin_y)}}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set depth [expr {max(1, [tcl::mathfunc::max {*}$ds] - [tcl::mathfunc::min {*}$ds])}]
+  set height [expr {sqrt(3.0 * $width * $depth / $count)}]
+  set keyed {}
+  foreach entry $entries {
+    set band [expr {int(abs([lindex $entry 2] - $pin_y) / $height)}]
+    if {!$climb} {
+      set band [expr {-$band}]
+    }
+    set x [lindex $entry 1]
+    if {$band % 2} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list $band $x $entry]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  return [lmap item $keyed {lindex $item 2}]
+}
+
 # scan ports of each clock, in order along x
 set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance\tqn_inverted"
@@ -99,36 +130,11 @@ foreach {clock count} $shares {
   set ports [lsort -integer -index 1 $ports]
   incr first_chain $count
 
-  # chain ends
-  # each chain ends on the free flop nearest its scan_out pin, because the
-  # pins are on the west edge and func times them at the ingress budget,
-  # while the hop back from the chain's strip is on SI and counts only in
-  # shift. The first stage of a synchronizer never ends a chain.
-  set flops [dict get $by_clock $clock]
-  set terminals [dict create]
-  foreach port $ports {
-    set chain [lindex $port 0]
-    lassign [scan_pin_centre [scan_port_net $block "scan_out\[$chain\]"]] pin_x pin_y
-    set best ""
-    set best_distance ""
-    set index 0
-    foreach entry $flops {
-      if {[string match *.meta* [[lindex $entry 0] getName]]} {
-        incr index
-        continue
-      }
-      set distance [expr {abs([lindex $entry 1] - $pin_x) + abs([lindex $entry 2] - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    dict set terminals $chain [lindex $flops $best]
-    set flops [lreplace $flops $best $best]
-  }
-
-  set flops [lsort -integer -index 1 $flops]
+  # each chain ends on the last flop of its strip. The hop to the scan_out
+  # pin is timed only in shift, because func leaves the scan ports without a
+  # setup check, and a flop taken from the west end would add a hop across
+  # the strip that func times on SI
+  set flops [lsort -integer -index 1 [dict get $by_clock $clock]]
   set size [llength $flops]
   set index 0
   foreach port $ports {
@@ -147,11 +153,9 @@ foreach {clock count} $shares {
     set out_bterm [scan_port_net $block "scan_out\[$chain\]"]
     set pin_y [lindex [scan_pin_centre $in_bterm] 1]
     set half [expr {[llength $strip] / 2}]
-    set west [lrange $strip 0 [expr {$half - 1}]]
-    set east [lrange $strip $half end]
-    set west [lsort -command [list apply {{y a b} {expr {abs([lindex $a 2] - $y) - abs([lindex $b 2] - $y)}}} $pin_y] $west]
-    set east [lsort -command [list apply {{y a b} {expr {abs([lindex $b 2] - $y) - abs([lindex $a 2] - $y)}}} $pin_y] $east]
-    set order [concat $west $east [list [dict get $terminals $chain]]]
+    set west [scan_snake [lrange $strip 0 [expr {$half - 1}]] $pin_y 1]
+    set east [scan_snake [lrange $strip $half end] $pin_y 0]
+    set order [concat $west $east]
 
     set previous [$in_bterm getNet]
     set position 0

@@ -204,19 +204,21 @@ module rfe_notify_tb;
     end
   end
 
-  // a slice that keeps winning while another has an event waiting breaks
-  // round robin
+  // a slice that keeps winning while another has a word waiting breaks
+  // round robin. Winners are counted where the arbiter takes them, because
+  // the output register and its skid hold up to two words taken earlier.
   always @(posedge clk) begin
-    if (rst_n && ntf_valid && ntf_ready) begin
+    if (rst_n && dut.take != 4'd0) begin
       for (int other = 0; other < 4; other++) begin
-        if (other != int'(ntf_data[5:4]) && dut.eligible[other]) begin
+        if (!dut.take[other] && dut.waiting[other]) begin
           waiting_wins[other]++;
           if (waiting_wins[other] > 3) begin
             fail($sformatf("slice %0d passed over %0d times", other, waiting_wins[other]));
           end
+        end else if (dut.take[other]) begin
+          waiting_wins[other] = 0;
         end
       end
-      waiting_wins[ntf_data[5:4]] = 0;
     end
   end
 

@@ -180,8 +180,9 @@ module rfe_stag_xbar_tb;
 
   int clear_cycle = -1;
   // an invalidation completes a few cycles after its last fenced placement
-  // finishes (count, compare, state change, then the answer)
-  localparam int FENCE_SLACK = 5;
+  // finishes (count, compare, registered comparison, state change, then the
+  // answer)
+  localparam int FENCE_SLACK = 6;
   int clear_index = -1;
   int grant_gap [4];
   int max_grant_gap = 0;
