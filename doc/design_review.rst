@@ -60,8 +60,9 @@ test or run that covers it. Where the fix changed the plan, the row says so.
        first-byte bounds term as separate registers at E5, because A0 uses
        them. Each B0 change is tried on the placed A0 database before RTL
        freeze and its gate count recorded.
-     - bench run framing (right and wrong pointers); the ECO trial has not been run
-       and zero_length (tagged access at the region's end)
+     - bench runs framing (right and wrong pointers, ``STICKY`` bit 7 and the
+       last-marker register) and table (zero-length tagged accesses at and past
+       the region's end); the ECO trial has not been run
    * - Drain-side limits unstated
      - Separate 64-byte tagged FPDUs at a host offset of 24 need 3 W beats for
        2 ingress beats (0.67 beat per cycle), and 64-byte Sends on four

@@ -164,6 +164,7 @@ package rfe_model_pkg;
     int last_cycle = -1;
     int beats;
     int ready_cycle = -1;
+    int gap_beat = -1;
   endclass
 
   // the sender's stream of one connection, markers inserted by sequence number
@@ -534,7 +535,16 @@ package rfe_model_pkg;
     bit spilled[256];
     bytes_t held[256];
     bit [31:0] tail[256];
+    bit [15:0] length_field[256];
     int unsigned marker_left[256];
+
+    // marker pointer check
+    int unsigned since[256];
+    bit marker_checked[256];
+    bit [15:0] marker_expect[256];
+    bit [15:0] marker_pointer[256];
+    bit [15:0] last_pointer;
+    bit pointer_disagree;
 
     function new(int slice, rfe_top_model top);
       this.slice = slice;
@@ -548,6 +558,8 @@ package rfe_model_pkg;
         clear_open(c);
         marker_left[c] = 0;
       end
+      last_pointer = 0;
+      pointer_disagree = 0;
     endfunction
 
     function void clear_open(int conn);
@@ -556,6 +568,7 @@ package rfe_model_pkg;
       count[conn] = 0;
       total[conn] = 0;
       spilled[conn] = 0;
+      since[conn] = 0;
       held[conn].delete();
     endfunction
 
@@ -718,6 +731,7 @@ package rfe_model_pkg;
         top.sts_must[slice][STS_DROP] = 1;
         return;
       end
+      marker_checked[conn] = 0;
 
       foreach (segment.data[i]) begin
         bit [7:0] value = segment.data[i];
@@ -727,10 +741,22 @@ package rfe_model_pkg;
         end else if (is_marker(conn, seq)) begin
           marker_left[conn] = 4;
           is_marker_byte = 1;
+          marker_checked[conn] = 1;
+          marker_expect[conn] = (count[conn] == 0) ? 16'h0 : 16'(since[conn]);
         end
+        if (count[conn] > 0) since[conn]++;
 
         if (is_marker_byte) begin
           marker_left[conn]--;
+          marker_pointer[conn] = {marker_pointer[conn][7:0], value};
+          // a marker cut by the end of a segment is removed but not checked
+          if (marker_left[conn] == 0 && marker_checked[conn]) begin
+            last_pointer = marker_pointer[conn];
+            if (marker_pointer[conn][15:2] != marker_expect[conn][15:2]) begin
+              pointer_disagree = 1;
+              if (top.b0) top.sts_must[slice][STS_POINTER] = 1;
+            end
+          end
           if (!crc_started[conn]) begin
             crc_started[conn] = 1;
             crc[conn] = 32'hFFFF_FFFF;
@@ -740,13 +766,16 @@ package rfe_model_pkg;
           if (count[conn] == 0) begin
             if (!crc_started[conn]) crc[conn] = 32'hFFFF_FFFF;
             crc_started[conn] = 1;
+            since[conn] = 1;
           end
           if (total[conn] == 0 || count[conn] + 4 < total[conn]) crc[conn] = crc32c_update(crc[conn], value);
           held[conn].push_back(value);
           tail[conn] = {tail[conn][23:0], value};
+          // a spill can cut ULPDU_Length, so its bytes are kept apart from held
+          if (count[conn] < 2) length_field[conn] = {length_field[conn][7:0], value};
           count[conn]++;
           if (count[conn] == 2) begin
-            int unsigned length = {held[conn][0], held[conn][1]};
+            int unsigned length = length_field[conn];
             if (length > MAX_ULPDU) begin
               if (spilled[conn]) held[conn].delete();
               error(conn, STATUS_HEADER, $sformatf("lost framing conn %0d length %0d", conn, length));

@@ -209,6 +209,9 @@ module rfe_top_tb;
     void'($value$plusargs("show=%d", error_lines));
     random = new(seed);
     model = new();
+`ifdef RFE_B0
+    model.b0 = 1;
+`endif
     for (int s = 0; s < 4; s++) begin
       slice_model[s] = new(s, model);
       expected_image[s] = new();
@@ -243,6 +246,7 @@ module rfe_top_tb;
   rfe_segment current[4];
   int beat_index[4];
   int beats_accepted[4];
+  bit gap_done[4];
 
   function automatic void drive_beat(int s);
     rfe_segment segment = current[s];
@@ -289,9 +293,16 @@ module rfe_top_tb;
             current[s] = send_queue[s].pop_front();
             current[s].ready_cycle = cycle + 1;
             beat_index[s] = 0;
+            gap_done[s] = 0;
           end
-          if (current[s] != null && !(ing_gap > 0 && random.percent(ing_gap))) drive_beat(s);
-          else ing_tvalid[s] <= 1'b0;
+          if (current[s] != null && beat_index[s] == current[s].gap_beat && !gap_done[s]) begin
+            gap_done[s] = 1;
+            ing_tvalid[s] <= 1'b0;
+          end else if (current[s] != null && !(ing_gap > 0 && random.percent(ing_gap))) begin
+            drive_beat(s);
+          end else begin
+            ing_tvalid[s] <= 1'b0;
+          end
         end
       end
     end
@@ -351,6 +362,7 @@ module rfe_top_tb;
         fail($sformatf("dma%0d burst at %h writes region of index %0d after its invalidation completed", p,
                        burst.addr, index));
     end
+    check_ring_room(p, burst);
     aw_queue[p].push_back(burst);
     outstanding[p].push_back(burst);
   endfunction
@@ -436,18 +448,34 @@ module rfe_top_tb;
 
   // the host frees ring space as it reads each entry
   int ring_consumed[4];
+  int ring_freed[4];
   bit ring_reader[4];
+  bit ring_paused[4];
 
   task automatic ring_reader_loop(int s);
-    int freed = 0;
     forever begin
       clocks(64);
-      if (ring_reader[s] && rst_n && ring_consumed[s] != freed) begin
-        freed = ring_consumed[s];
-        reg_write(slice_reg(s, 'h14), freed);
+      if (ring_reader[s] && !ring_paused[s] && rst_n && ring_consumed[s] != ring_freed[s]) begin
+        ring_freed[s] = ring_consumed[s];
+        reg_write(slice_reg(s, 'h14), ring_freed[s]);
       end
     end
   endtask
+
+  // while the host reads a ring, a ring write must stay out of the entries
+  // that it has not freed and keep one unit empty
+  function automatic void check_ring_room(int p, burst_t burst);
+    int unsigned units = 1 << model.ring_log2[p];
+    int unsigned room = (ring_freed[p] + units - 1 - ring_consumed[p]) % units;
+    bit [63:0] base = model.ring_base[p];
+    if (!ring_reader[p] || burst.addr < base || burst.addr >= base + 32 * units) return;
+    for (int k = 0; k < burst.beats; k++) begin
+      int unsigned unit = (burst.addr - base) / 32 + k;
+      if ((unit + units - ring_consumed[p]) % units >= room)
+        fail($sformatf("dma%0d ring write at unit %0d, with the ring full from unit %0d to the freed unit %0d", p,
+                       unit % units, ring_consumed[p], ring_freed[p]));
+    end
+  endfunction
 
   // notification sink
   int notifications = 0;
@@ -1011,6 +1039,8 @@ module rfe_top_tb;
     end
     compare_images();
     check_sticky();
+    // every FPDU here has 64 bytes or more, so no segment may lose a cycle
+    if (lowest < 1.0) fail($sformatf("a segment took %0.4f ingress beats per cycle, below one", lowest));
     $display("FIGURE ingress_beats_per_cycle %0.4f", lowest);
     $display("FIGURE ingress_lost_cycles %0d", lost);
     $display("FIGURE ingress_run_beats_per_cycle %0.4f", run_lowest);
@@ -1030,6 +1060,17 @@ module rfe_top_tb;
 
   function automatic rfe_fpdu send_of(rfe_conn item, int unsigned payload, bit last = 1, bit [3:0] opcode = 3);
     return item.send(payload, random, last, opcode);
+  endfunction
+
+  // a zero-length write whose TO is the end of the connection's region
+  function automatic rfe_fpdu zero_at_end(rfe_conn item);
+    bit [63:0] saved = item.to;
+    entry_t entry = model.table_entries[item.index];
+    rfe_fpdu fpdu;
+    item.to = entry.zero_based ? 64'(entry.length) : entry.base + 64'(entry.length);
+    fpdu = write_of(item, 0);
+    item.to = saved;
+    return fpdu;
   endfunction
 
   // distance in sequence space to the next marker of a stream
@@ -1068,6 +1109,20 @@ module rfe_top_tb;
       fail($sformatf("%s: slice %0d conn %0d state %h, expected error %0d", what, s, conn, value[3:0], error_bit));
   endtask
 
+  // the last-marker register holds the last checked pointer, and its
+  // disagreement flag is cleared by the read
+  task automatic check_last_marker(rfe_conn item, bit disagree);
+    int s = item.stream.slice;
+    bit [31:0] value;
+    bit [31:0] wanted = {15'h0, disagree, slice_model[s].last_pointer};
+    if (slice_model[s].pointer_disagree != disagree)
+      fail($sformatf("slice %0d: the model's marker disagreement is %0d, the test expects %0d", s,
+                     slice_model[s].pointer_disagree, disagree));
+    conn_read(s, item.stream.conn, 3, value);
+    if (value != wanted) fail($sformatf("slice %0d last marker %h, expected %h", s, value, wanted));
+    slice_model[s].pointer_disagree = 0;
+  endtask
+
   // check values of the CRC and its byte order from the specification
   function automatic void check_crc_values();
     bytes_t zeros;
@@ -1091,6 +1146,93 @@ module rfe_top_tb;
     check_crc_values();
   endtask
 
+  function automatic void neighbor_traffic(rfe_conn item);
+    rfe_fpdu fpdus[$];
+    fpdus.push_back(write_sized(item, 200));
+    fpdus.push_back(send_of(item, 64));
+    queue_segment(whole_segment(item, fpdus));
+  endfunction
+
+  // a connection whose marker phase is off the FPDUs' 4-byte grid
+  function automatic void skewed_traffic(rfe_conn item);
+    rfe_fpdu fpdus[$];
+
+    // the first segment is sized so that the next marker lands in lanes 29 to 31
+    while (to_marker(item.stream) < 93) begin
+      fpdus.delete();
+      fpdus.push_back(write_sized(item, 128));
+      queue_segment(whole_segment(item, fpdus));
+    end
+    fpdus.delete();
+    fpdus.push_back(write_sized(item, 64 + (to_marker(item.stream) - 29 - 64) % 32));
+    queue_segment(whole_segment(item, fpdus));
+    for (int i = 0; i < 10; i++) begin
+      fpdus.delete();
+      repeat (random.range(1, 4)) fpdus.push_back(random.percent(70) ? write_sized(item, random.range(16, 400) * 4)
+                                                                    : send_of(item, random.range(40, 900)));
+      queue_segment(whole_segment(item, fpdus));
+    end
+
+    // a marker split after lane 29 whose pointer is 256 to 511, so that the
+    // byte carried to the next beat is not zero
+    while (to_marker(item.stream) < 320) begin
+      fpdus.delete();
+      fpdus.push_back(write_sized(item, 128));
+      queue_segment(whole_segment(item, fpdus));
+    end
+    fpdus.delete();
+    fpdus.push_back(write_sized(item, 32 + (to_marker(item.stream) - 29) % 32));
+    queue_segment(whole_segment(item, fpdus));
+    // the rest of that marker follows after a cycle without a beat
+    fpdus.delete();
+    fpdus.push_back(write_sized(item, to_marker(item.stream) + 96));
+    begin
+      int unsigned split_beat = to_marker(item.stream) / 32 + 1;
+      rfe_segment segment = whole_segment(item, fpdus);
+      segment.gap_beat = split_beat;
+      queue_segment(segment);
+    end
+  endfunction
+
+  // two connections whose first segments end inside an FPDU, interleaved
+  function automatic void split_traffic(rfe_conn first, rfe_conn second);
+    for (int k = 0; k < 2; k++) begin
+      rfe_conn item = k == 0 ? first : second;
+      rfe_fpdu fpdus[$];
+      fpdus.push_back(write_sized(item, 200));
+      fpdus.push_back(write_sized(item, 1000));
+      fpdus.push_back(send_of(item, 300));
+      foreach (fpdus[i]) item.stream.add(fpdus[i]);
+    end
+    queue_segment(first.stream.cut(200 + 460 + 4 * ((200 + 460) / 512 + 1)));
+    queue_segment(second.stream.cut(200 + 463));
+    queue_segment(first.stream.cut_all());
+    queue_segment(second.stream.cut_all());
+  endfunction
+
+  // segments that end inside ULPDU_Length or inside the DDP header
+  function automatic void header_cut_traffic(rfe_conn item);
+    int unsigned cuts[6] = '{1, 2, 3, 7, 12, 17};
+    foreach (cuts[k]) begin
+      rfe_fpdu fpdus[$];
+      fpdus.push_back(write_sized(item, 120));
+      fpdus.push_back((k % 2) ? send_of(item, 200) : write_sized(item, 300));
+      foreach (fpdus[i]) item.stream.add(fpdus[i]);
+      queue_segment(item.stream.cut(item.stream.fpdu_ends[0] + cuts[k]));
+      queue_segment(item.stream.cut_all());
+    end
+  endfunction
+
+  function automatic void long_traffic(rfe_conn item);
+    rfe_fpdu fpdus[$];
+    fpdus.push_back(write_sized(item, 4000));
+    fpdus.push_back(send_of(item, 100));
+    foreach (fpdus[i]) item.stream.add(fpdus[i]);
+    queue_segment(item.stream.cut(1460));
+    queue_segment(item.stream.cut(1460));
+    queue_segment(item.stream.cut_all());
+  endfunction
+
   // framing: marker places, spills across segments, errors
   task automatic test_framing();
     rfe_conn aligned;
@@ -1105,6 +1247,11 @@ module rfe_top_tb;
     rfe_conn lost;
     rfe_conn spill_bad;
     rfe_conn plain;
+    rfe_conn neighbor[4];
+    rfe_conn skewed_more[3];
+    rfe_conn split_more[2];
+    rfe_conn long_more;
+    rfe_conn header_cut[4];
     rfe_fpdu fpdus[$];
     rfe_segment segment;
     int wrong_before;
@@ -1123,12 +1270,23 @@ module rfe_top_tb;
     lost = open_conn(3, 14, 1, 1);
     spill_bad = open_conn(3, 15, 1, 1);
     plain = open_conn(0, 16, 0, 1);
-    step("markers on the FPDUs' 4-byte grid, except on the skewed connection");
+    // the same framing cases on the other slices
+    skewed_more[0] = open_conn(0, 17, 1, 1);
+    skewed_more[1] = open_conn(2, 17, 1, 1);
+    skewed_more[2] = open_conn(3, 17, 1, 1);
+    split_more[0] = open_conn(0, 18, 1, 1);
+    split_more[1] = open_conn(0, 19, 1, 1);
+    long_more = open_conn(0, 20, 1, 1);
+    for (int s = 0; s < 4; s++) header_cut[s] = open_conn(s, 21, 1, 1);
+    neighbor = '{aligned, crc_off, conn_a, long_conn};
+    step("markers on the FPDUs' 4-byte grid, except on the skewed connections");
     for (int s = 0; s < 4; s++) begin
       foreach (conns[s][c]) begin
         rfe_stream stream = conns[s][c].stream;
         stream.phase = {stream.phase[8:2], stream.seq[1:0]};
-        if (conns[s][c] == skewed) stream.phase = {stream.phase[8:2], stream.seq[1:0] + 2'd1};
+        if (conns[s][c] == skewed || conns[s][c] == skewed_more[0] || conns[s][c] == skewed_more[1] ||
+            conns[s][c] == skewed_more[2])
+          stream.phase = {stream.phase[8:2], stream.seq[1:0] + 2'd1};
         give_region(conns[s][c], 64 * s + conns[s][c].stream.conn, 64'h0000_0400_0000_0000 + 64'h0001_0000_0000 * s +
                     64'h0010_0000 * conns[s][c].stream.conn + 64'(random.range(0, 4000)), 32'h0008_0000, 1'b1);
         configure_conn(conns[s][c]);
@@ -1138,7 +1296,7 @@ module rfe_top_tb;
 
     // aligned connection: a marker before ULPDU_Length, one before the CRC,
     // FPDUs with none, one and two markers, and wrong pointers
-    step("aligned connection");
+    step("aligned connection, every marker pointer right");
     fpdus.delete();
     fpdus.push_back(write_sized(aligned, to_marker(aligned.stream) > 64 ? to_marker(aligned.stream) : 512 + to_marker(aligned.stream)));
     segment = whole_segment(aligned, fpdus);
@@ -1157,6 +1315,13 @@ module rfe_top_tb;
     fpdus.push_back(write_sized(aligned, 200));
     segment = whole_segment(aligned, fpdus);
     queue_segment(segment);
+    drain(10000);
+    check_last_marker(aligned, 0);
+    check_sticky();
+
+    // B0 alone raises STICKY bit 7, and the last-marker register flags the
+    // disagreement in both revisions
+    step("aligned connection, wrong marker pointers");
     wrong_before = aligned.stream.wrong_pointers;
     for (int i = 0; i < 6; i++) begin
       rfe_fpdu fpdu = write_sized(aligned, random.range(16, 300) * 4);
@@ -1167,50 +1332,38 @@ module rfe_top_tb;
       queue_segment(whole_segment(aligned, fpdus));
     end
     if (aligned.stream.wrong_pointers == wrong_before) fail("no marker carried a wrong pointer");
-`ifdef RFE_B0
-    model.sts_must[0][STS_POINTER] = 1;
-`endif
+    drain(10000);
+    if (!slice_model[0].pointer_disagree) fail("no wrong marker pointer was checked");
+    check_last_marker(aligned, 1);
+    check_last_marker(aligned, 0);
+    check_sticky();
 
-    // skewed connection: markers across beats and inside headers and CRCs;
-
-    // the first segment is sized so that the next marker lands in lanes 29 to 31
-    while (to_marker(skewed.stream) < 93) begin
-      fpdus.delete();
-      fpdus.push_back(write_sized(skewed, 128));
-      queue_segment(whole_segment(skewed, fpdus));
-    end
+    step("aligned connection, right pointers after STICKY was cleared");
     fpdus.delete();
-    fpdus.push_back(write_sized(skewed, 64 + (to_marker(skewed.stream) - 29 - 64) % 32));
-    queue_segment(whole_segment(skewed, fpdus));
-    for (int i = 0; i < 10; i++) begin
-      fpdus.delete();
-      repeat (random.range(1, 4)) fpdus.push_back(random.percent(70) ? write_sized(skewed, random.range(16, 400) * 4)
-                                                                    : send_of(skewed, random.range(40, 900)));
-      queue_segment(whole_segment(skewed, fpdus));
-    end
+    fpdus.push_back(write_sized(aligned, 1100));
+    fpdus.push_back(send_of(aligned, 300));
+    queue_segment(whole_segment(aligned, fpdus));
+    drain(10000);
+    check_last_marker(aligned, 0);
+    check_sticky();
+
+    step("skewed connections: markers across beats and inside headers and CRCs");
+    skewed_traffic(skewed);
+    foreach (skewed_more[k]) skewed_traffic(skewed_more[k]);
+    drain(20000);
+    check_last_marker(skewed, 0);
+    foreach (skewed_more[k]) check_last_marker(skewed_more[k], 0);
 
     step("A1, B1, A2, B2: each first segment ends 460 bytes into a 1,000-byte FPDU");
-    for (int k = 0; k < 2; k++) begin
-      rfe_conn item = k == 0 ? conn_a : conn_b;
-      fpdus.delete();
-      fpdus.push_back(write_sized(item, 200));
-      fpdus.push_back(write_sized(item, 1000));
-      fpdus.push_back(send_of(item, 300));
-      foreach (fpdus[i]) item.stream.add(fpdus[i]);
-    end
-    queue_segment(conn_a.stream.cut(200 + 460 + 4 * ((200 + 460) / 512 + 1)));
-    queue_segment(conn_b.stream.cut(200 + 463));
-    queue_segment(conn_a.stream.cut_all());
-    queue_segment(conn_b.stream.cut_all());
+    split_traffic(conn_a, conn_b);
+    split_traffic(split_more[0], split_more[1]);
 
     step("one FPDU of about 4,000 bytes over three segments");
-    fpdus.delete();
-    fpdus.push_back(write_sized(long_conn, 4000));
-    fpdus.push_back(send_of(long_conn, 100));
-    foreach (fpdus[i]) long_conn.stream.add(fpdus[i]);
-    queue_segment(long_conn.stream.cut(1460));
-    queue_segment(long_conn.stream.cut(1460));
-    queue_segment(long_conn.stream.cut_all());
+    long_traffic(long_conn);
+    long_traffic(long_more);
+
+    step("segments that end inside an FPDU's header");
+    foreach (header_cut[s]) header_cut_traffic(header_cut[s]);
 
     step("CRC off: the CRC field is zero and ignored");
     fpdus.delete();
@@ -1225,24 +1378,29 @@ module rfe_top_tb;
     queue_segment(whole_segment(plain, fpdus));
     drain(30000);
 
+    // another connection of the same slice follows each error at once, and
+    // must not see the error state
     step("errors, each ending its segment on a connection of its own");
     fpdus.delete();
     fpdus.push_back(write_sized(crc_bad, 300));
     fpdus.push_back(write_sized(crc_bad, 300));
     fpdus[1].bad_crc = 1;
     queue_segment(whole_segment(crc_bad, fpdus));
+    neighbor_traffic(neighbor[0]);
 
     fpdus.delete();
     fpdus.push_back(send_of(header_bad, 100));
     fpdus.push_back(send_of(header_bad, 100));
     fpdus[1].ddp_version = 2;
     queue_segment(whole_segment(header_bad, fpdus));
+    neighbor_traffic(neighbor[1]);
 
     fpdus.delete();
     fpdus.push_back(send_of(msn_bad, 100));
     msn_bad.stream.next_msn += 3;
     fpdus.push_back(send_of(msn_bad, 100));
     queue_segment(whole_segment(msn_bad, fpdus));
+    neighbor_traffic(neighbor[2]);
 
     fpdus.delete();
     fpdus.push_back(write_sized(lost, 200));
@@ -1250,6 +1408,7 @@ module rfe_top_tb;
     fpdus[1].length_override = 9000;
     fpdus.push_back(write_sized(lost, 200));
     queue_segment(whole_segment(lost, fpdus));
+    neighbor_traffic(neighbor[3]);
 
     fpdus.delete();
     fpdus.push_back(write_sized(spill_bad, 1200));
@@ -1257,6 +1416,7 @@ module rfe_top_tb;
     foreach (fpdus[i]) spill_bad.stream.add(fpdus[i]);
     queue_segment(spill_bad.stream.cut(700));
     queue_segment(spill_bad.stream.cut_all());
+    neighbor_traffic(neighbor[3]);
 
     step("a connection that was never configured");
     begin
@@ -1271,6 +1431,10 @@ module rfe_top_tb;
     check_state(0, crc_bad.stream.conn, 1, "after a CRC error");
     check_state(2, msn_bad.stream.conn, 1, "after an MSN error");
     check_state(0, aligned.stream.conn, 0, "after good traffic");
+
+    step("the other connections carry traffic while the failed ones stay in error");
+    foreach (neighbor[s]) neighbor_traffic(neighbor[s]);
+    drain(20000);
 
     step("configured again, the connections carry traffic");
     for (int k = 0; k < 3; k++) begin
@@ -1305,13 +1469,18 @@ module rfe_top_tb;
   task automatic test_context();
     rfe_conn many[$];
     rfe_conn hot;
+    rfe_conn hot_more[3];
     rfe_fpdu fpdus[$];
 
     bring_up();
     for (int s = 0; s < 4; s++) setup_ring(s, 64'h0000_0050_0000_0000 + 64'h0100_0000 * s, 15);
     for (int c = 0; c < 12; c++) many.push_back(open_conn(0, 20 + 7 * c, 1, 1));
     hot = open_conn(1, 33, 1, 1);
-    for (int s = 0; s < 2; s++) begin
+    // slices 2 and 3 take the same mix, since each slice has its own cache
+    for (int s = 2; s < 4; s++) begin
+      for (int c = 0; c < 12; c++) many.push_back(open_conn(s, 20 + 7 * c, 1, 1));
+    end
+    for (int s = 0; s < 4; s++) begin
       foreach (conns[s][c]) begin
         give_region(conns[s][c], 64 * s + c, 64'h0000_0600_0000_0000 + 64'h0010_0000 * (16 * s + c) +
                     64'(random.range(0, 4000)), 32'h0008_0000, 1'b1);
@@ -1336,15 +1505,24 @@ module rfe_top_tb;
       end
     end
     model.sts_must[0][STS_MISS] = 1;
+    model.sts_must[2][STS_MISS] = 1;
+    model.sts_must[3][STS_MISS] = 1;
 
-    step("one connection, two-beat segments back to back, every other one split");
+    // an even connection number on the other slices, so that the number's
+    // low bit is seen to pass the ingress skid buffer
+    step("one connection on each slice, two-beat segments back to back, every other one split");
+    hot_more = '{many[0], many[12], many[24]};
     for (int i = 0; i < 60; i++) begin
-      fpdus.delete();
-      fpdus.push_back(send_of(hot, 40));
-      foreach (fpdus[k]) hot.stream.add(fpdus[k]);
-      queue_segment(hot.stream.cut((i % 2) ? hot.stream.pending_bytes() : 37));
+      for (int k = 0; k < 4; k++) begin
+        rfe_conn item = (k == 0) ? hot : hot_more[k - 1];
+        fpdus.delete();
+        fpdus.push_back(send_of(item, 40));
+        foreach (fpdus[f]) item.stream.add(fpdus[f]);
+        queue_segment(item.stream.cut((i % 2) ? item.stream.pending_bytes() : 37));
+      end
     end
     queue_segment(hot.stream.cut_all());
+    foreach (hot_more[k]) queue_segment(hot_more[k].stream.cut_all());
     drain(40000);
 
     step("configuration writes between back-to-back segments of one connection");
@@ -1439,10 +1617,18 @@ module rfe_top_tb;
       item.stag = good_stag;
       item.to = 64'h0003_FFF0;
       fpdus.push_back(write_sized(item, 64));
+      // zero-length writes at the region's end (A0 code 5, B0 passes), inside
+      // it, past it, and at the end with a wrong key
       item.to = 64'h0004_0000;
       fpdus.push_back(write_of(item, 0));
       item.to = 64'h0000_1000;
       fpdus.push_back(write_of(item, 0));
+      item.to = 64'h0004_0004;
+      fpdus.push_back(write_of(item, 0));
+      item.stag = good_stag ^ 32'h0000_0080;
+      item.to = 64'h0004_0000;
+      fpdus.push_back(write_of(item, 0));
+      item.stag = good_stag;
       fpdus.push_back(send_of(item, 0));
       item.to = good_to + 64;
       fpdus.push_back(write_sized(item, 64));
@@ -1454,6 +1640,7 @@ module rfe_top_tb;
       wait_upd();
       fpdus.delete();
       fpdus.push_back(write_sized(victim, 128));
+      fpdus.push_back(zero_at_end(victim));
       queue_segment(whole_segment(victim, fpdus));
       drain(5000);
       entry.rights = 4'b0011;
@@ -1461,6 +1648,7 @@ module rfe_top_tb;
       wait_upd();
       fpdus.delete();
       fpdus.push_back(write_sized(victim, 128));
+      fpdus.push_back(zero_at_end(victim));
       queue_segment(whole_segment(victim, fpdus));
       drain(10000);
     end
@@ -1639,17 +1827,20 @@ module rfe_top_tb;
     apb_gap = 3;
     bring_up();
     standard_setup(3, 1);
-    setup_ring(0, 64'h0000_0090_0000_1000, 7);
+    for (int s = 0; s < 4; s++) setup_ring(s, 64'h0000_0090_0000_1000 + 64'h0100_0000 * s, (s == 0) ? 7 : 8 + s);
     wait_upd();
 
-    // long writes across pages, with Sends into a 4 KB ring on slice 0 that
-    // the host frees as it reads
+    // long writes across pages, with Sends into rings of 4 to 64 KB that the
+    // host frees as it reads
     step("long writes across pages");
-    ring_consumed[0] = 0;
-    ring_reader[0] = 1;
-    fork
-      ring_reader_loop(0);
-    join_none
+    for (int s = 0; s < 4; s++) begin
+      automatic int reader = s;
+      ring_consumed[s] = 0;
+      ring_reader[s] = 1;
+      fork
+        ring_reader_loop(reader);
+      join_none
+    end
     for (int batch = 0; batch < 4; batch++) begin
       for (int s = 0; s < 4; s++) begin
         for (int r = 0; r < 3; r++) begin
@@ -1664,11 +1855,27 @@ module rfe_top_tb;
       end
       drain(80000);
     end
-    ring_reader[0] = 0;
-    begin
+    // the host stops reading while Sends of more than a ring each arrive, so
+    // every ring fills and must wait for the host
+    step("Sends fill every ring while the host does not read");
+    for (int s = 0; s < 4; s++) begin
+      int segments = model.ring_bytes(s) / 7600 + 2;
+      ring_paused[s] = 1;
+      for (int i = 0; i < segments; i++) begin
+        rfe_fpdu fpdus[$];
+        repeat (4) fpdus.push_back(send_of(conns[s][0], 1880));
+        queue_segment(whole_segment(conns[s][0], fpdus));
+      end
+    end
+    clocks(3000);
+    for (int s = 0; s < 4; s++) ring_paused[s] = 0;
+    drain(80000);
+
+    for (int s = 0; s < 4; s++) begin
       bit [31:0] value;
-      reg_read(slice_reg(0, 'h10), value);
-      if (value != model.ring_wr[0]) fail($sformatf("slice 0 RING_WR %0d, expected %0d", value, model.ring_wr[0]));
+      ring_reader[s] = 0;
+      reg_read(slice_reg(s, 'h10), value);
+      if (value != model.ring_wr[s]) fail($sformatf("slice %0d RING_WR %0d, expected %0d", s, value, model.ring_wr[s]));
     end
 
     // conns[2][2] has no markers
@@ -1838,6 +2045,7 @@ module rfe_top_tb;
   // its end
   task automatic test_drops();
     rfe_conn failing[4];
+    rfe_conn good;
     rfe_fpdu fpdus[$];
 
     bring_up();
@@ -1848,6 +2056,10 @@ module rfe_top_tb;
                   32'h0008_0000, 1'b1);
       configure_conn(failing[k]);
     end
+    good = open_conn(3, 74, 1, 1);
+    give_region(good, 314, 64'h0000_0300_0000_0000 + 64'h0010_0000 * 4 + 64'(random.range(0, 4000)), 32'h0008_0000,
+                1'b1);
+    configure_conn(good);
     wait_upd();
 
     step("segments behind a CRC, a header, an MSN and a framing error");
@@ -1885,6 +2097,20 @@ module rfe_top_tb;
     end
     drain(20000);
 
+    // each dropped segment brings its connection's context back into the
+    // cache, so the good connection is parsed beside a failed one in changing
+    // cache entries
+    step("a good connection between dropped segments of the failed ones");
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        fpdus.delete();
+        fpdus.push_back(write_sized(failing[k], 100));
+        queue_segment(whole_segment(failing[k], fpdus));
+        neighbor_traffic(good);
+      end
+    end
+    drain(20000);
+
     step("configured again, the connections carry traffic");
     for (int k = 0; k < 4; k++) begin
       rfe_conn item = failing[k];
@@ -1906,6 +2132,7 @@ module rfe_top_tb;
   task automatic test_tags();
     rfe_conn high;
     rfe_conn sender;
+    rfe_conn ending;
     rfe_fpdu fpdus[$];
     entry_t entry;
 
@@ -1935,6 +2162,46 @@ module rfe_top_tb;
     fpdus[5].inv_stag = {14'h0, 10'd93, 8'hC3};
     fpdus.push_back(write_sized(sender, 96));
     queue_segment(whole_segment(sender, fpdus));
+    drain(10000);
+
+    // the last data of a message ends at the region's end and a zero-length
+    // write there closes it, with refused and passing zero-length writes and
+    // a zero-length Send behind it in the same segment
+    step("zero-length writes behind a placement that ends at the region's end");
+    ending = open_conn(0, 82, 1, 1);
+    give_region(ending, 95, 64'h0000_0850_0000_0000 + 64'(random.range(0, 4000)), 32'h0004_0000, 1'b1);
+    configure_conn(ending);
+    wait_upd();
+    fpdus.delete();
+    begin
+      bit [31:0] good_stag = ending.stag;
+      ending.stag = {14'h0, 10'd301, 8'h01};
+      fpdus.push_back(write_sized(ending, 64));
+      ending.stag = good_stag ^ 32'h0000_0001;
+      fpdus.push_back(write_sized(ending, 64));
+      ending.stag = 32'hFFFF_FF5A;
+      fpdus.push_back(write_sized(ending, 64));
+      ending.stag = good_stag;
+      ending.to = 64'h0003_FFF0;
+      fpdus.push_back(write_sized(ending, 64));
+      ending.to = 64'h0004_0000;
+      fpdus.push_back(write_of(ending, 0));
+      ending.to = 64'h0003_FFC0;
+      fpdus.push_back(write_of(ending, 64, 0));
+      fpdus.push_back(write_of(ending, 0));
+      ending.to = 64'h0004_0004;
+      fpdus.push_back(write_of(ending, 0));
+      ending.to = 64'h0000_1000;
+      fpdus.push_back(write_of(ending, 0));
+      ending.stag = good_stag ^ 32'h0000_0080;
+      ending.to = 64'h0004_0000;
+      fpdus.push_back(write_of(ending, 0));
+      ending.stag = good_stag;
+      fpdus.push_back(send_of(ending, 0));
+      ending.to = 64'h0000_2000;
+      fpdus.push_back(write_sized(ending, 128));
+    end
+    queue_segment(whole_segment(ending, fpdus));
     drain(10000);
     compare_images();
     check_sticky();
@@ -2244,6 +2511,7 @@ module rfe_top_tb;
       clk_reset(0);
       for (int i = 0; i < 5000 && !done; i++) clocks(1);
       if (!done) fail("an APB access waiting on the clk side never ended after rst_n");
+      else if (!slverr || aborted) fail("an APB access waiting on the clk side ended without PSLVERR after rst_n");
     end
     recover_and_check("during a CONN_CMD access");
 
