@@ -81,8 +81,11 @@ export MAX_ROUTING_LAYER = M5
 # parasitics that follow it (EST-0005), so none is run there
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/../common/global_route_congestion.tcl
-# repair after global routing took over 50 minutes at about 1,000 nets a
-# minute in run s2, so the routed database is repaired by ECO instead
-export SKIP_INCREMENTAL_REPAIR = 1
+# repair after global routing takes about 50 minutes (run s2). run s7 left
+# it out and read -190 ps once routed, and the resizer cannot repair the
+# routed database in place: it crashes in the global router's callback
+# without global routes, and stops on RSZ-0074 with them. so the repair
+# stays in the global route stage
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
