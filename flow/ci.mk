@@ -37,16 +37,17 @@ define ci_own_step
 	fi
 endef
 
-.PHONY: ci ci-steps ci-bench-slice ci-bench-top ci-slice-place ci-top-synth ci-early-slice ci-early-top ci-floorplan-slice
+.PHONY: ci ci-steps ci-bench-slice ci-bench-top ci-coverage-slice ci-coverage-top ci-mutants-slice ci-mutants-top ci-slice-place ci-top-synth ci-early-slice ci-early-top ci-floorplan-slice
 
 ci:
 	@rm -rf $(CI_STEPS)
-	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j4 ci-steps
+	@$(MAKE) -f $(CI_MAKEFILE) --no-print-directory -j6 ci-steps
 	@passed=$$(ls $(CI_STEPS)/*.pass 2>/dev/null | wc -l); failed=$$(ls $(CI_STEPS)/*.fail 2>/dev/null | wc -l); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -eq 7
+	test $$failed -eq 0 -a $$passed -eq 11
 
-ci-steps: ci-bench-slice ci-bench-top ci-early-slice ci-early-top ci-floorplan-slice
+ci-steps: ci-bench-slice ci-bench-top ci-coverage-slice ci-coverage-top ci-mutants-slice ci-mutants-top \
+  ci-early-slice ci-early-top ci-floorplan-slice
 
 # sources and benches
 ci-bench-slice:
@@ -54,6 +55,20 @@ ci-bench-slice:
 
 ci-bench-top:
 	$(call ci_step,bench-top,signoff run signoff/rfe_top.toml $(CI_ONLY))
+
+# coverage and mutants, each in a folder of its own, since a run empties its
+# folder and the steps run side by side
+ci-coverage-slice:
+	$(call ci_step,coverage-slice,signoff run signoff/rfe_slice.toml -j 2 --only coverage --out $(CI_DIR)/coverage-slice)
+
+ci-coverage-top:
+	$(call ci_step,coverage-top,signoff run signoff/rfe_top.toml -j 2 --only coverage --out $(CI_DIR)/coverage-top)
+
+ci-mutants-slice:
+	$(call ci_step,mutants-slice,signoff run signoff/rfe_slice.toml -j 2 --only mutants --out $(CI_DIR)/mutants-slice)
+
+ci-mutants-top:
+	$(call ci_step,mutants-top,signoff run signoff/rfe_top.toml -j 2 --only mutants --out $(CI_DIR)/mutants-top)
 
 # slice through global placement
 # the flow makes some files as a side effect of others, so it runs one job at a time

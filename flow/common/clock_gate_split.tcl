@@ -83,8 +83,12 @@ foreach gate $gates {
 }
 puts "clock gates: [llength $gates] gates, $clones copies added for groups of at most $group_size registers"
 
-# the enables now reach every copy
+# the enables and test_mode now reach every copy. the resizer skips nets
+# under case analysis, which left one buffer driving every gate's SE pin in
+# run s7 (9.3 ns of slew), so test_mode is freed for this repair. the
+# constraints are read again after the tree
 global_connect
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
 detailed_placement
