@@ -558,10 +558,13 @@ at half rate, 544 Gb/s. Sends
 bind when their rate over the engine passes 1.0625 G/s, which at 800 Gb/s is
 the case for Send FPDUs of less than 94 bytes on average. A slice passes at
 most four notifications every seven cycles, because its finished
-notifications wait in four entries beside its write port and each entry's
-hand-over to the output at the west end takes seven cycles, with a register
-at each end of the strip. The full rate therefore needs notifications from at
-least two slices.
+notifications wait in four entries and each entry's hand-over to the output
+at the west end takes seven cycles, with a register at each end of the
+strip. The full rate therefore needs notifications from at least two slices.
+Run completions and run starts reach the notification path through a
+register. A write error counts toward the oldest waiting event whose runs
+are not all complete, or else toward the next event to arrive, so a write
+port never waits on the notification path.
 
 Where requests meet
 -------------------

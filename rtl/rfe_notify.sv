@@ -13,7 +13,6 @@ module rfe_notify (
   input  logic [3:0]        run_done_error,
   input  logic [3:0][15:0]  run_done_offset,
   input  logic [3:0][4:0]   ring_size,
-  output logic [3:0]        done_hold,
 
   output logic              ntf_valid,
   input  logic              ntf_ready,
@@ -38,13 +37,14 @@ module rfe_notify (
     logic [3:0]  kind;
   } word_t;
 
-  // The completion handshake of each slice sits beside its write port, and
-  // its finished words wait in a four-entry buffer that the west end reads.
-  // The handshake keeps the stamps, ring lengths and pointers of its events
-  // apart from their data, so that it stays beside the port while the wide
-  // queue and buffer lie anywhere along the strip. Every signal crosses the
-  // strip from a flop to a flop, and each end decides only from registers
-  // of its own, so a slice gives at most four words every seven cycles.
+  // Each slice's finished words wait in a four-entry buffer that the west
+  // end reads. Run starts and completions are registered on arrival and
+  // counted here against each queued event's stamp, and the write errors of
+  // the runs are gathered per event, so the write port never waits on this
+  // unit. Every signal crosses the strip from a flop and meets at most a
+  // gate or an increment at the far end, and each end decides only from
+  // registers of its own, so a slice gives at most four words every seven
+  // cycles.
   localparam int OUT_DEPTH = 4;
 
   word_t [3:0][OUT_DEPTH-1:0] out_word;
@@ -70,7 +70,21 @@ module rfe_notify (
     logic         pop;
     logic [7:0]   accepted;
     logic [7:0]   completed;
-    logic         write_error;
+    logic         run_now;
+    logic         run_error;
+    logic         accept_now;
+    logic         stamp_now;
+    logic         stamp_slot;
+    logic [7:0]   stamp_next;
+    logic         caught_up;
+    logic         caught_up_but_one;
+    logic [1:0]   due;
+    logic [1:0]   entry_error;
+    logic         rest_error;
+    logic [1:0]   held;
+    logic [1:0]   open;
+    logic [1:0]   error_to;
+    logic         error_to_rest;
     logic         eligible;
     logic [2:0]   rd_seen;
     logic         out_full;
@@ -83,30 +97,61 @@ module rfe_notify (
     word_t        word;
 
     assign push = evt_valid[s] & evt_ready[s];
-    assign eligible = (queue_count != 2'd0) & (stamp[rd_ptr] == completed);
+    assign eligible = (queue_count != 2'd0) & due[rd_ptr];
     assign pop = eligible & !out_full;
 
-    // the event at its boundary holds run completion so that a later run's
-    // write error is not taken into this event
-    assign done_hold[s] = eligible;
+    // owner of a run's write error
+    // runs finish in order, so a finished run belongs to the oldest queued
+    // event whose stamp it has not passed, or else to the next event pushed
+    always_comb begin
+      held = '0;
+      held[rd_ptr] = queue_count != 2'd0;
+      held[!rd_ptr] = queue_count == 2'd2;
+      open = held & ~due;
+      error_to = '0;
+      error_to[rd_ptr] = run_now & open[rd_ptr];
+      error_to[!rd_ptr] = run_now & !open[rd_ptr] & open[!rd_ptr];
+      error_to_rest = run_now & (open == 2'b00);
+    end
 
     // event stamps and ring lengths
-    // the stamp is taken with the event, and an event of kind 2 or 3 with a
-    // length reports exactly one ring run
+    // An event counts the runs accepted up to its own cycle. run_accept is
+    // registered on arrival, so the stamp is written one cycle after the
+    // push from the count and the registered accept, and the entry is not
+    // due before then. An event of kind 2 or 3 with a length reports
+    // exactly one ring run.
     assign length_set = evt_data[s][102:89] != 14'd0;
+    assign stamp_next = accepted + {7'd0, accept_now};
+
+    // a new stamp is met when no run is outstanding. The registered accept
+    // and completion reach only the last gate of the compare, because their
+    // flops can lie at the write port.
+    assign caught_up = accepted == completed;
+    assign caught_up_but_one = accepted == completed + 8'd1;
 
     for (genvar e = 0; e < 2; e++) begin : g_stamp
       logic stamp_gclk;
+      logic ring_gclk;
 
       rfe_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push & (wr_ptr == 1'(e))),
+        .enable    (stamp_now & (stamp_slot == 1'(e))),
         .test_mode (test_mode),
         .gclk      (stamp_gclk)
       );
 
       always_ff @(posedge stamp_gclk) begin
-        stamp[e] <= accepted + {7'd0, run_accept[s]};
+        stamp[e] <= stamp_next;
+      end
+
+      rfe_clock_gate u_ring_gate (
+        .clk       (clk),
+        .enable    (push & (wr_ptr == 1'(e))),
+        .test_mode (test_mode),
+        .gclk      (ring_gclk)
+      );
+
+      always_ff @(posedge ring_gclk) begin
         ring[e] <= ((evt_data[s][3:0] == 4'd2) | (evt_data[s][3:0] == 4'd3)) & length_set;
         ring_units[e] <= 10'((15'(evt_data[s][102:89]) + 15'd31) >> 5);
       end
@@ -124,14 +169,24 @@ module rfe_notify (
         evt_ready[s] <= 1'b0;
         accepted <= '0;
         completed <= '0;
-        write_error <= 1'b0;
+        run_now <= 1'b0;
+        accept_now <= 1'b0;
+        stamp_now <= 1'b0;
+        stamp_slot <= 1'b0;
+        due <= '0;
+        entry_error <= '0;
+        rest_error <= 1'b0;
         claimed <= '0;
         rd_seen <= '0;
         out_full <= 1'b0;
       end else begin
         logic [1:0] count_next;
         logic [2:0] out_next;
+        logic [7:0] completed_next;
+        logic       rest_next;
         count_next = queue_count + {1'b0, push} - {1'b0, pop};
+        completed_next = completed + {7'd0, run_now};
+        rest_next = rest_error | (error_to_rest & run_error);
         out_next = claimed + {2'd0, pop};
         queue_count <= count_next;
         evt_ready[s] <= count_next != 2'd2;
@@ -141,12 +196,27 @@ module rfe_notify (
         if (pop) begin
           rd_ptr <= ~rd_ptr;
         end
-        accepted <= accepted + {7'd0, run_accept[s]};
-        completed <= completed + {7'd0, run_done[s]};
-        if (pop) begin
-          write_error <= 1'b0;
-        end else if (run_done[s] && run_done_error[s]) begin
-          write_error <= 1'b1;
+        accept_now <= run_accept[s];
+        accepted <= stamp_next;
+        stamp_now <= push;
+        stamp_slot <= wr_ptr;
+        run_now <= run_done[s];
+        completed <= completed_next;
+        rest_error <= push ? 1'b0 : rest_next;
+        for (int e = 0; e < 2; e++) begin
+          if (push && wr_ptr == 1'(e)) begin
+            due[e] <= 1'b0;
+            entry_error[e] <= rest_next;
+          end else begin
+            if (stamp_now && stamp_slot == 1'(e)) begin
+              due[e] <= !accept_now & (run_now ? caught_up_but_one : caught_up);
+            end else if (run_now && open[e] && stamp[e] == completed + 8'd1) begin
+              due[e] <= 1'b1;
+            end
+            if (error_to[e] && run_error) begin
+              entry_error[e] <= 1'b1;
+            end
+          end
         end
         claimed <= out_next;
         rd_seen <= out_rd[s];
@@ -224,8 +294,12 @@ module rfe_notify (
     end
 
     always_ff @(posedge clk) begin
+      run_error <= run_done[s] & run_done_error[s];
+    end
+
+    always_ff @(posedge clk) begin
       if (pop) begin
-        word_error <= write_error;
+        word_error <= entry_error[rd_ptr];
         word_offset <= ring[rd_ptr] ? offset : 16'd0;
       end
     end

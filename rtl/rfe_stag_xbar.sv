@@ -65,11 +65,12 @@ module rfe_stag_xbar (
   logic [3:0]     rd_ptr;
   logic [3:0][1:0] queue_count;
   request_t [3:0] head;
-  logic [3:0]     head_valid;
   logic [3:0]     push;
   logic [3:0]     pop;
   logic [3:0]     inv_pending;
   logic [3:0]     inv_zero;
+  logic [3:0][3:0] head_at_bank;
+  logic [3:0]     head_op;
 
   logic [3:0][4:0] bank_request;
   logic [3:0][4:0] bank_grant;
@@ -81,7 +82,6 @@ module rfe_stag_xbar (
     for (int s = 0; s < 4; s++) begin
       push[s] = lkq_valid[s] & lkq_ready[s];
       head[s] = queue[s][rd_ptr[s]];
-      head_valid[s] = queue_count[s] != 2'd0;
     end
   end
 
@@ -112,16 +112,31 @@ module rfe_stag_xbar (
     end
   end
 
+  // the head's bank and op are registered from the next pointer, with the
+  // entry being written taken straight from the port, so that the bank
+  // requests start at a flop and not behind the queue read mux
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_ptr <= '0;
       rd_ptr <= '0;
       queue_count <= '0;
       lkq_ready <= '0;
+      head_at_bank <= '0;
+      head_op <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         logic [1:0] count_next;
+        logic       rd_next;
+        logic       bypass;
+        logic [1:0] bank_next;
         count_next = queue_count[s] + {1'b0, push[s]} - {1'b0, pop[s]};
+        rd_next = rd_ptr[s] ^ pop[s];
+        bypass = push[s] & (wr_ptr[s] == rd_next);
+        bank_next = bypass ? lkq_stag[s][9:8] : queue[s][rd_next].bank;
+        head_op[s] <= bypass ? lkq_op[s] : queue[s][rd_next].op;
+        for (int b = 0; b < 4; b++) begin
+          head_at_bank[s][b] <= (count_next != 2'd0) & (bank_next == 2'(b));
+        end
         queue_count[s] <= count_next;
         lkq_ready[s] <= count_next != 2'd2;
         if (push[s]) begin
@@ -141,7 +156,7 @@ module rfe_stag_xbar (
       logic [4:0] above;
       logic [4:0] pick;
       for (int r = 0; r < 4; r++) begin
-        bank_request[b][r] = head_valid[r] & table_ready & ~inv_pending[r] & (head[r].bank == b[1:0]);
+        bank_request[b][r] = head_at_bank[r][b] & table_ready & ~inv_pending[r];
       end
       bank_request[b][4] = wr_valid[b];
       for (int r = 0; r < 5; r++) begin
@@ -172,8 +187,8 @@ module rfe_stag_xbar (
       for (int b = 0; b < 4; b++) begin
         pop[s] = pop[s] | bank_grant[b][s];
       end
-      inv_grant[s] = pop[s] & head[s].op;
-      lookup_read[s] = pop[s] & ~head[s].op;
+      inv_grant[s] = pop[s] & head_op[s];
+      lookup_read[s] = pop[s] & ~head_op[s];
       inv_index[s] = {head[s].row, head[s].bank};
     end
     for (int b = 0; b < 4; b++) begin
@@ -200,7 +215,7 @@ module rfe_stag_xbar (
       for (int s = 0; s < 4; s++) begin
         if (bank_grant[b][s]) begin
           fwd_slice[b] = fwd_slice[b] | 2'(s);
-          fwd_op[b] = fwd_op[b] | head[s].op;
+          fwd_op[b] = fwd_op[b] | head_op[s];
         end
         for (int e = 0; e < 2; e++) begin
           if (bank_grant[b][s] && rd_ptr[s] == 1'(e)) begin

@@ -11,7 +11,8 @@ module rfe_table_update (
 
   output logic [3:0]      wr_valid,
   output logic [7:0]      wr_row,
-  output logic [127:0]    wr_data,
+  output logic [127:0]    wr_entry,
+  output logic            wr_zero,
   input  logic [3:0]      wr_grant,
   output logic            table_ready,
 
@@ -44,6 +45,8 @@ module rfe_table_update (
   logic            job_fence;
 
   logic            upd_held;
+  logic            upd_take;
+  logic            ready_pending;
   logic [127:0]    upd_entry;
   logic [9:0]      upd_index;
   logic [1:0]      upd_op;
@@ -85,6 +88,12 @@ module rfe_table_update (
   // its clear, because the clear would otherwise land on the new entry
   assign write_hold = (inv_check != 4'd0) | (inv_clear != 4'd0);
 
+  // upd_ready rises a cycle after the update or the table clear finishes,
+  // from a flop of its own, so that the upd_ready flop can sit by its pin at
+  // the west end. It equals table_ready with no update held or pending, and
+  // the take is formed from those so that the flop drives only its port.
+  assign upd_take = upd_valid & table_ready & !upd_held & !ready_pending;
+
   always_comb begin
     clear_pick = inv_clear & (~inv_clear + 4'd1);
   end
@@ -121,7 +130,8 @@ module rfe_table_update (
   end
 
   assign wr_row = (state == CLEAR) ? clear_row : job_index[9:2];
-  assign wr_data = data_zero ? 128'd0 : upd_entry;
+  assign wr_entry = upd_entry;
+  assign wr_zero = data_zero;
 
   // job sequencer
 
@@ -135,10 +145,15 @@ module rfe_table_update (
       table_ready <= 1'b0;
       upd_held <= 1'b0;
       upd_ready <= 1'b0;
+      ready_pending <= 1'b0;
       inv_check <= '0;
       inv_clear <= '0;
       inv_rsp_valid <= '0;
     end else begin
+      logic ready_raise;
+      logic held_drop;
+      ready_raise = 1'b0;
+      held_drop = 1'b0;
       inv_rsp_valid <= '0;
 
       for (int s = 0; s < 4; s++) begin
@@ -154,11 +169,6 @@ module rfe_table_update (
         end
       end
 
-      if (upd_valid && upd_ready) begin
-        upd_held <= 1'b1;
-        upd_ready <= 1'b0;
-      end
-
       case (state)
         CLEAR: begin
           if (wr_grant == 4'hf) begin
@@ -166,7 +176,7 @@ module rfe_table_update (
             if (clear_row == 8'hff) begin
               state <= IDLE;
               table_ready <= 1'b1;
-              upd_ready <= 1'b1;
+              ready_raise = 1'b1;
             end
           end
         end
@@ -195,8 +205,8 @@ module rfe_table_update (
               data_zero <= 1'b1;
               job_fence <= 1'b1;
             end else begin
-              upd_held <= 1'b0;
-              upd_ready <= 1'b1;
+              held_drop = 1'b1;
+              ready_raise = 1'b1;
             end
           end
         end
@@ -207,8 +217,8 @@ module rfe_table_update (
               state <= FENCE;
             end else begin
               state <= IDLE;
-              upd_held <= 1'b0;
-              upd_ready <= 1'b1;
+              held_drop = 1'b1;
+              ready_raise = 1'b1;
             end
           end else if (!job_slice_valid && inv_clear != 4'd0) begin
             state <= IDLE;
@@ -222,8 +232,8 @@ module rfe_table_update (
               inv_clear[job_slice] <= 1'b0;
               inv_rsp_valid[job_slice] <= 1'b1;
             end else begin
-              upd_held <= 1'b0;
-              upd_ready <= 1'b1;
+              held_drop = 1'b1;
+              ready_raise = 1'b1;
             end
           end
         end
@@ -232,6 +242,13 @@ module rfe_table_update (
           state <= IDLE;
         end
       endcase
+
+      // upd_valid arrives late from the west edge, so it meets only the
+      // last gate of ready and held. A finished update never raises ready
+      // in a cycle that takes one.
+      ready_pending <= ready_raise;
+      upd_ready <= upd_ready ? !upd_valid : ready_pending;
+      upd_held <= upd_ready ? upd_valid : (upd_held & !held_drop);
     end
   end
 
@@ -265,7 +282,7 @@ module rfe_table_update (
 
   rfe_clock_gate u_entry_gate (
     .clk       (clk),
-    .enable    (upd_valid & upd_ready),
+    .enable    (upd_take),
     .test_mode (test_mode),
     .gclk      (entry_gclk)
   );

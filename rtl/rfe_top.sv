@@ -187,13 +187,13 @@ module rfe_top (
   logic [3:0]        run_done_error;
   logic [3:0][15:0]  run_done_offset;
   logic [3:0][4:0]   run_done_lookups;
-  logic [3:0]        done_hold;
   logic [3:0][4:0]   run_finished;
 
   logic              table_ready;
   logic [3:0]        wr_valid;
   logic [7:0]        wr_row;
-  logic [127:0]      wr_data;
+  logic [127:0]      wr_entry;
+  logic              wr_zero;
   logic [3:0]        wr_grant;
 
   logic [3:0]        fwd_valid;
@@ -468,22 +468,32 @@ module rfe_top (
   );
 
   // table write data
-  // registered again before the banks, because the zero select of the
-  // update unit sits by the update port at the west end. A granted write
-  // holds its word from the grant through the bank's write cycle, so the
-  // banks still write the word of the grant.
-  logic [127:0] table_wdata;
-  logic         table_wdata_gclk;
+  // registered again before the banks, because the update entry sits by
+  // the update port at the west end. Each bank has its own copy of the
+  // entry and of the zero select, applied after the copy, so that no flop
+  // drives the whole strip and synthesis cannot share one select among the
+  // banks. A granted write holds its word from the grant through the bank's
+  // write cycle, so the banks still write the word of the grant.
+  logic [3:0][127:0] table_wdata;
 
-  rfe_clock_gate u_table_wdata_gate (
-    .clk       (clk),
-    .enable    (wr_valid != 4'd0),
-    .test_mode (test_mode),
-    .gclk      (table_wdata_gclk)
-  );
+  for (genvar b = 0; b < 4; b++) begin : g_table_wdata
+    logic         wdata_gclk;
+    logic [127:0] entry;
+    logic         zero;
 
-  always_ff @(posedge table_wdata_gclk) begin
-    table_wdata <= wr_data;
+    rfe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (wr_valid[b]),
+      .test_mode (test_mode),
+      .gclk      (wdata_gclk)
+    );
+
+    always_ff @(posedge wdata_gclk) begin
+      entry <= wr_entry;
+      zero <= wr_zero;
+    end
+
+    assign table_wdata[b] = zero ? 128'd0 : entry;
   end
 
   rfe_stag_bank u_bank0 (
@@ -501,7 +511,7 @@ module rfe_top (
     .fwd_len    (fwd_len[0]),
     .fwd_zero   (fwd_zero[0]),
     .fwd_range  (fwd_range[0]),
-    .wr_data    (table_wdata),
+    .wr_data    (table_wdata[0]),
     .res_valid  (res_valid[0]),
     .res_slice  (res_slice[0]),
     .res_op     (res_op[0]),
@@ -525,7 +535,7 @@ module rfe_top (
     .fwd_len    (fwd_len[1]),
     .fwd_zero   (fwd_zero[1]),
     .fwd_range  (fwd_range[1]),
-    .wr_data    (table_wdata),
+    .wr_data    (table_wdata[1]),
     .res_valid  (res_valid[1]),
     .res_slice  (res_slice[1]),
     .res_op     (res_op[1]),
@@ -549,7 +559,7 @@ module rfe_top (
     .fwd_len    (fwd_len[2]),
     .fwd_zero   (fwd_zero[2]),
     .fwd_range  (fwd_range[2]),
-    .wr_data    (table_wdata),
+    .wr_data    (table_wdata[2]),
     .res_valid  (res_valid[2]),
     .res_slice  (res_slice[2]),
     .res_op     (res_op[2]),
@@ -573,7 +583,7 @@ module rfe_top (
     .fwd_len    (fwd_len[3]),
     .fwd_zero   (fwd_zero[3]),
     .fwd_range  (fwd_range[3]),
-    .wr_data    (table_wdata),
+    .wr_data    (table_wdata[3]),
     .res_valid  (res_valid[3]),
     .res_slice  (res_slice[3]),
     .res_op     (res_op[3]),
@@ -591,7 +601,8 @@ module rfe_top (
     .upd_data       (upd_data),
     .wr_valid       (wr_valid),
     .wr_row         (wr_row),
-    .wr_data        (wr_data),
+    .wr_entry       (wr_entry),
+    .wr_zero        (wr_zero),
     .wr_grant       (wr_grant),
     .table_ready    (table_ready),
     .inv_grant      (inv_grant),
@@ -646,8 +657,7 @@ module rfe_top (
     .run_done_kind   (run_done_kind[0]),
     .run_done_error  (run_done_error[0]),
     .run_done_offset (run_done_offset[0]),
-    .run_done_lookups(run_done_lookups[0]),
-    .done_hold       (done_hold[0])
+    .run_done_lookups(run_done_lookups[0])
   );
 
   rfe_write_port u_write_port1 (
@@ -688,8 +698,7 @@ module rfe_top (
     .run_done_kind   (run_done_kind[1]),
     .run_done_error  (run_done_error[1]),
     .run_done_offset (run_done_offset[1]),
-    .run_done_lookups(run_done_lookups[1]),
-    .done_hold       (done_hold[1])
+    .run_done_lookups(run_done_lookups[1])
   );
 
   rfe_write_port u_write_port2 (
@@ -730,8 +739,7 @@ module rfe_top (
     .run_done_kind   (run_done_kind[2]),
     .run_done_error  (run_done_error[2]),
     .run_done_offset (run_done_offset[2]),
-    .run_done_lookups(run_done_lookups[2]),
-    .done_hold       (done_hold[2])
+    .run_done_lookups(run_done_lookups[2])
   );
 
   rfe_write_port u_write_port3 (
@@ -772,21 +780,16 @@ module rfe_top (
     .run_done_kind   (run_done_kind[3]),
     .run_done_error  (run_done_error[3]),
     .run_done_offset (run_done_offset[3]),
-    .run_done_lookups(run_done_lookups[3]),
-    .done_hold       (done_hold[3])
+    .run_done_lookups(run_done_lookups[3])
   );
 
   // lookups retired by finished runs
-  // registered, because run_done comes from each port's completion logic
-  // and the fence counters can lie at the other end of the strip. A late
-  // count only holds a fence one cycle longer.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      run_finished <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        run_finished[p] <= (run_done[p] && run_done_kind[p] != 2'd1) ? run_done_lookups[p] : 5'd0;
-      end
+  // each port registers its completion, so the count reaches the fence
+  // counters a cycle after the last B response. A late count only holds a
+  // fence one cycle longer.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      run_finished[p] = (run_done[p] && run_done_kind[p] != 2'd1) ? run_done_lookups[p] : 5'd0;
     end
   end
 
@@ -803,7 +806,6 @@ module rfe_top (
     .run_done_error  (run_done_error),
     .run_done_offset (run_done_offset),
     .ring_size       (ring_size),
-    .done_hold       (done_hold),
     .ntf_valid       (ntf_valid),
     .ntf_ready       (ntf_ready),
     .ntf_data        (ntf_data)

@@ -40,8 +40,7 @@ module rfe_write_port (
   output logic [1:0]   run_done_kind,
   output logic         run_done_error,
   output logic [15:0]  run_done_offset,
-  output logic [4:0]   run_done_lookups,
-  input  logic         done_hold
+  output logic [4:0]   run_done_lookups
 );
 
   // eight runs keep two-beat runs at one W beat per cycle while each B
@@ -110,6 +109,9 @@ module rfe_write_port (
   logic        spare_load;
   beat_t       head;
   logic        head_valid;
+  beat_t       head_next;
+  logic [4:0]  head_lane;
+  logic [4:0]  lane_next;
 
   assign in_push = plc_valid & plc_ready;
   assign run_accept = in_push & plc_first;
@@ -134,8 +136,13 @@ module rfe_write_port (
     .gclk      (spare_gclk)
   );
 
+  // the rotator's lane is kept with the head beat, so that head.first
+  // drives no wide select
+  assign head_next = spare_valid ? in_spare : plc_beat;
+
   always_ff @(posedge head_gclk) begin
-    head <= spare_valid ? in_spare : plc_beat;
+    head <= head_next;
+    head_lane <= lane_next;
   end
 
   always_ff @(posedge spare_gclk) begin
@@ -276,7 +283,7 @@ module rfe_write_port (
 
   always_comb begin
     logic [255:0] step;
-    lane = head.first ? ((head.kind == 2'd1) ? 5'd0 : head.addr[4:0]) : run_lane;
+    lane = head_lane;
     lane_end = {1'b0, lane} + head.bytes;
     wrap = lane_end[5];
     step = head.data;
@@ -301,6 +308,17 @@ module rfe_write_port (
     for (int l = 0; l < 32; l++) begin
       high[l] = 5'(l) >= lane;
       ends[l] = 5'(l) < lane_end[4:0];
+    end
+  end
+
+  // lane of the next head beat
+  always_comb begin
+    lane_next = run_lane;
+    if (!flush && merge_take) begin
+      lane_next = lane_end[4:0];
+    end
+    if (head_next.first) begin
+      lane_next = (head_next.kind == 2'd1) ? 5'd0 : head_next.addr[4:0];
     end
   end
 
@@ -476,7 +494,6 @@ module rfe_write_port (
 
   always_comb begin
     gen_offset = gen_ring ? {gen_addr[6:0], 5'd0} : gen_addr[11:0];
-    gen_room = 13'h1000 - 13'(gen_offset);
     gen_final = {1'b0, gen_left} <= 15'(gen_room);
     gen_bytes = gen_final ? gen_left : 14'(gen_room);
     gen_beats = 8'((15'(gen_offset[4:0]) + 15'(gen_bytes) - 15'd1) >> 5);
@@ -526,13 +543,17 @@ module rfe_write_port (
     .gclk      (gen_gclk)
   );
 
+  // the room to the page end is kept in a register, because every burst
+  // after the first of a run starts on a page boundary
   always_ff @(posedge gen_gclk) begin
     if (gen_load) begin
       gen_ring <= head.kind == 2'd1;
       gen_addr <= (head.kind == 2'd1) ? {48'd0, ring_wr} : head.addr;
       gen_left <= head.len;
+      gen_room <= 13'h1000 - ((head.kind == 2'd1) ? {1'b0, ring_wr[6:0], 5'd0} : {1'b0, head.addr[11:0]});
     end else begin
       gen_left <= gen_left - gen_bytes;
+      gen_room <= 13'h1000;
       if (gen_ring) begin
         gen_addr[15:0] <= {gen_addr[15:7] + 9'd1, 7'd0} & ring_mask;
       end else begin
@@ -634,24 +655,33 @@ module rfe_write_port (
     comp_pop = 1'b0;
     b_pop = 1'b0;
     if (!comp_empty) begin
-      if (!done_hold) begin
-        if (need == 3'd0) begin
-          comp_pop = 1'b1;
-        end else if (b_count != 2'd0) begin
-          b_pop = 1'b1;
-          comp_pop = need == 3'd1;
-        end
+      if (need == 3'd0) begin
+        comp_pop = 1'b1;
+      end else if (b_count != 2'd0) begin
+        b_pop = 1'b1;
+        comp_pop = need == 3'd1;
       end
     end else begin
       b_pop = b_count != 2'd0;
     end
   end
 
-  assign run_done = comp_pop;
-  assign run_done_kind = comp_head.kind;
-  assign run_done_offset = ring_done;
-  assign run_done_lookups = comp_head.lookups;
-  assign run_done_error = head_error | (b_pop & b_now_error);
+  // the completion is registered before it leaves, because the
+  // notification path and the fence counters lie away from the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_done <= 1'b0;
+    end else begin
+      run_done <= comp_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_done_kind <= comp_head.kind;
+    run_done_offset <= ring_done;
+    run_done_lookups <= comp_head.lookups;
+    run_done_error <= head_error | (b_pop & b_now_error);
+  end
 
   always_ff @(posedge clk) begin
     if (b_push) begin
@@ -674,7 +704,9 @@ module rfe_write_port (
       logic [1:0] b_next;
       b_next = b_count + {1'b0, b_push} - {1'b0, b_pop};
       b_count <= b_next;
-      dma_bready <= port_ready & (b_next != 2'd2);
+      // bvalid arrives late from the port, so it meets only the last gate.
+      // bready is never high with two responses held.
+      dma_bready <= port_ready & !((b_count == 2'd2) & !b_pop) & !((b_count == 2'd1) & !b_pop & dma_bready & dma_bvalid);
       if (comp_push) begin
         comp_wr_ptr <= comp_wr_ptr + (CW + 1)'(1);
       end

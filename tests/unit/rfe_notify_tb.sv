@@ -15,7 +15,6 @@ module rfe_notify_tb;
   logic [3:0]        run_done_error = '0;
   logic [3:0][15:0]  run_done_offset = '0;
   logic [3:0][4:0]   ring_size = '{default: 5'd16};
-  logic [3:0]        done_hold;
   logic              ntf_valid;
   logic              ntf_ready = 1'b0;
   logic [127:0]      ntf_data;
@@ -113,7 +112,7 @@ module rfe_notify_tb;
     end
   end
 
-  // write port side: runs complete in order, never under hold
+  // write port side: runs complete in order
 
   int complete_at [4];
 
@@ -124,7 +123,7 @@ module rfe_notify_tb;
         if (complete_at[s] == 0) begin
           complete_at[s] = cycle + int'($urandom_range(1, 30));
         end
-        if (cycle >= complete_at[s] && !done_hold[s] && !run_done[s]) begin
+        if (cycle >= complete_at[s] && !run_done[s]) begin
           run_t run;
           run = runs_accepted[s][runs_completed[s]];
           run_done[s] <= 1'b1;
@@ -135,9 +134,6 @@ module rfe_notify_tb;
         end
       end
       if (run_done[s]) begin
-        if (done_hold[s]) begin
-          fail("run completed under hold");
-        end
         runs_completed[s]++;
       end
     end

@@ -28,6 +28,8 @@ module rfe_stag_xbar_tb;
   logic [3:0]        wr_valid;
   logic [7:0]        wr_row;
   logic [127:0]      wr_data;
+  logic [127:0]      wr_entry;
+  logic              wr_zero;
   logic [3:0]        wr_grant;
   logic [3:0]        fwd_valid;
   logic [3:0]        fwd_write;
@@ -62,7 +64,8 @@ module rfe_stag_xbar_tb;
     .upd_data       (upd_data),
     .wr_valid       (wr_valid),
     .wr_row         (wr_row),
-    .wr_data        (wr_data),
+    .wr_entry       (wr_entry),
+    .wr_zero        (wr_zero),
     .wr_grant       (wr_grant),
     .table_ready    (table_ready),
     .inv_grant      (inv_grant),
@@ -76,6 +79,8 @@ module rfe_stag_xbar_tb;
     .read           (lookup_read),
     .finished       (finished)
   );
+
+  assign wr_data = wr_zero ? 128'd0 : wr_entry;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     rfe_stag_bank u_bank (

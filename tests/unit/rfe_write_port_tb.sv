@@ -42,7 +42,6 @@ module rfe_write_port_tb;
   logic         run_done_error;
   logic [15:0]  run_done_offset;
   logic [4:0]   run_done_lookups;
-  logic         done_hold = 1'b0;
 
   rfe_write_port dut (.*);
 
@@ -86,7 +85,6 @@ module rfe_write_port_tb;
   int cover_w_stall = 0;
   int cover_aw_stall = 0;
   int cover_errors = 0;
-  int cover_hold = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -385,17 +383,10 @@ module rfe_write_port_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      done_hold <= $urandom_range(0, 4) == 0;
-      if (done_hold) begin
-        cover_hold++;
-      end
       if (run_accept) begin
         accepts++;
       end
       if (run_done) begin
-        if (done_hold) begin
-          fail("run completed under hold");
-        end
         if (done_index >= int'(runs.size())) begin
           fail("completion without a run");
         end else begin
@@ -596,8 +587,8 @@ module rfe_write_port_tb;
       fail("W beats of a steady run are not back to back");
     end
 
-    $display("COVER split=%0d ring_wrap=%0d ring_stall_cycles=%0d partial_strobes=%0d w_stalls=%0d aw_stalls=%0d b_errors=%0d hold_cycles=%0d empty_runs=%0d mid_burst_resets=%0d",
-             cover_split, cover_ring_wrap, cover_ring_stall, cover_partial_strobe, cover_w_stall, cover_aw_stall, cover_errors, cover_hold, cover_empty_run, cover_mid_burst_reset);
+    $display("COVER split=%0d ring_wrap=%0d ring_stall_cycles=%0d partial_strobes=%0d w_stalls=%0d aw_stalls=%0d b_errors=%0d empty_runs=%0d mid_burst_resets=%0d",
+             cover_split, cover_ring_wrap, cover_ring_stall, cover_partial_strobe, cover_w_stall, cover_aw_stall, cover_errors, cover_empty_run, cover_mid_burst_reset);
     if (cover_split == 0 || cover_ring_wrap == 0 || cover_ring_stall == 0 || cover_errors == 0 || cover_empty_run == 0) begin
       fail("a case was not covered");
     end
