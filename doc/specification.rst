@@ -98,7 +98,12 @@ Stages, in the order a beat passes them:
    and removes the marker bytes. A marker that straddles two segments is
    removed but not checked.
 5. ``rfe_fpdu_align`` brings each FPDU header to lane 0 for ``rfe_ddp_parse``,
-   and packs the marker-free bytes into full 32-byte rows for staging.
+   and packs the marker-free bytes into full 32-byte rows for staging. A header
+   is read from the last two rows written, so its position waits in a
+   four-entry queue until the row that holds its last byte is written. FPDUs
+   below 32 bytes can leave three headers waiting on one row. The pass that
+   writes that row is then accepted one cycle late, and if it also ends the
+   segment it takes one more cycle.
 6. ``rfe_ddp_parse`` decodes the header, checks the MSN of queue 0 and issues
    the steering-tag lookup of a tagged FPDU as soon as the header is complete.
    The invalidation of a Send with Invalidate is issued by ``rfe_place`` when

@@ -332,6 +332,7 @@ module rfe_fpdu_align (
   mark_t        push_mark [2];
   logic [1:0]   push_valid;
   logic         sq_room;
+  logic         crowded;
 
   logic [9:0]   last_row;
   logic [255:0] merged_low;
@@ -346,7 +347,7 @@ module rfe_fpdu_align (
 
   assign c_two_rows = b_last && (b_fill_end > 7'd32);
   assign c_extra = b_cont && b_start_valid && b_last;
-  assign c_need_phase1 = c_two_rows || c_extra;
+  assign c_need_phase1 = c_two_rows || c_extra || (crowded && b_last && (b_start_valid || b_cont));
   assign c_final = c_phase || !c_need_phase1;
 
   always_comb begin
@@ -483,12 +484,13 @@ module rfe_fpdu_align (
   logic [2:0]  sq_count;
   mark_t       peek [4];
   logic [3:0]  peek_valid;
-  logic [1:0]  peek_written;
+  logic [2:0]  peek_written;
   logic [1:0]  peek_ended;
   logic [14:0] seg_end_pos;
   logic [14:0] header_room;
   logic        header_cut;
   logic [1:0]  peek_needs;
+  logic        crowd_now;
   logic        d_ready;
   logic        d_emit;
   logic [1:0]  push_count;
@@ -496,7 +498,9 @@ module rfe_fpdu_align (
   logic [511:0] window;
   logic [159:0] window_shifted;
 
-  assign sq_room = (sq_count <= 3'd2);
+  // three headers that wait for their rows take the pass that writes them, and a
+  // last pass that would push a second mark is split so the queue stays four deep
+  assign sq_room = (sq_count <= 3'd2) || crowded;
   assign push_count = {1'b0, c_go && push_valid[0]} + {1'b0, c_go && push_valid[1]};
 
   always_comb begin
@@ -504,7 +508,7 @@ module rfe_fpdu_align (
       peek[i] = sq_mark[sq_head + 2'(i)];
       peek_valid[i] = (sq_count > 3'(i));
     end
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       peek_written[i] = (10'(last_row - peek[i].end_row) < 10'd512);
     end
     for (int i = 0; i < 2; i++) begin
@@ -521,6 +525,25 @@ module rfe_fpdu_align (
       if (peek_valid[k] && peek[k].seg) begin
         seg_end_pos = peek[k].pos;
       end
+    end
+  end
+
+  // no mark in the queue can need the window, so a row may be written. The flag is
+  // taken from a flop, and it holds only while the queue and wr_count stand still.
+  always_comb begin
+    crowd_now = (sq_count == 3'd3);
+    for (int i = 0; i < 3; i++) begin
+      if (peek[i].seg || peek[i].cont || peek_written[i]) begin
+        crowd_now = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crowded <= 1'b0;
+    end else begin
+      crowded <= crowd_now && !c_go && !d_emit;
     end
   end
 

@@ -13,12 +13,13 @@ STAGING_SOURCES = rtl/rfe_staging.sv rtl/rfe_sram_256x128.sv rtl/rfe_clock_gate.
 PLACE_OTHERS = rtl/rfe_fpdu_align.sv rtl/rfe_ddp_parse.sv $(STAGING_SOURCES)
 PLACE_SOURCES = rtl/rfe_place.sv $(PLACE_OTHERS)
 
-PLACE_RUNS = basic spill errors join throughput_44 throughput_65 throughput_100 throughput_random
+PLACE_RUNS = basic spill errors join short throughput_44 throughput_65 throughput_100 throughput_random
 
 basic_ARGS = +test=basic
 spill_ARGS = +test=spill
 errors_ARGS = +test=errors
 join_ARGS = +test=join
+short_ARGS = +test=short
 throughput_44_ARGS = +test=throughput +size=44
 throughput_65_ARGS = +test=throughput +size=65
 throughput_100_ARGS = +test=throughput +size=100

@@ -1244,6 +1244,26 @@ module rfe_place_tb;
     end
   endtask
 
+  // runs of 20- and 24-byte FPDUs, so that three headers can wait on one row
+  task automatic test_short();
+    lkq_ready_percent = 80;
+    for (int round = 0; round < 40; round++) begin
+      Conn k;
+      k = conns[round % 4];
+      for (int i = 0; i < 16; i++) begin
+        if ($urandom_range(0, 2) == 0) begin
+          add_send(k, 3, 0, 10, 0);
+        end else begin
+          add_write(k, $urandom_range(1, 15), 64'($urandom_range(0, 4000)), 0, 100, -1);
+        end
+      end
+      if ($urandom_range(0, 1) == 0) begin
+        add_write(k, $urandom_range(1, 15), 64'($urandom_range(0, 4000)), $urandom_range(1, 200), 200, -1);
+      end
+      send_whole(k, 16);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1275,6 +1295,8 @@ module rfe_place_tb;
       test_throughput(payload_size);
     end else if (test == "throughput_random") begin
       test_throughput(0);
+    end else if (test == "short") begin
+      test_short();
     end else begin
       fail({"no test ", test});
     end
