@@ -46,7 +46,11 @@
       "+test=backpressure +seed=5",
       "+test=mixed +seed=6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_sweep +seed=8"
+      "+test=reset_sweep +seed=8",
+      "+test=registers +seed=9",
+      "+test=host +seed=10",
+      "+test=drops +seed=11",
+      "+test=tags +seed=12"
     ],
     "defines": [
       "RFE_B0"

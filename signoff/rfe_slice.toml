@@ -6,6 +6,12 @@ synth = "build/rfe_slice/results/asap7/rfe_slice/base/1_2_yosys.v"
 odb = "build/rfe_slice/results/asap7/rfe_slice/base/6_final.odb"
 gds = "build/rfe_slice/results/asap7/rfe_slice/base/6_final.gds"
 
+# outline, fixed at RTL freeze (261.36 x 198.72 um)
+[[goal]]
+figure = "die_area_um2"
+min = 51936.5
+max = 51938.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfe_slice.sdc"]

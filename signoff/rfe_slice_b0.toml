@@ -15,6 +15,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["V0", "M1"]
 reason = "B0 rewires two spare cells, an inverter and a buffer, on V1 and above, so every cell and everything on M1 and beneath it stays as in A0"
 
+# outline, fixed at RTL freeze (261.36 x 198.72 um)
+[[goal]]
+figure = "die_area_um2"
+min = 51936.5
+max = 51938.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfe_slice.sdc"]

@@ -11,6 +11,12 @@ synth = "$top/1_2_yosys.v"
 odb = "$top/6_final.odb"
 gds = "$top/6_final.gds"
 
+# outline, fixed at RTL freeze (1,046.304 x 296.730 um)
+[[goal]]
+figure = "die_area_um2"
+min = 310468.8
+max = 310470.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfe_top.sdc"]

@@ -20,6 +20,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["V0", "M1"]
 reason = "B0 rewires four spare AO22 gates on V1 and above, so every cell and everything on M1 and beneath it stays as in A0"
 
+# outline, fixed at RTL freeze (1,046.304 x 296.730 um)
+[[goal]]
+figure = "die_area_um2"
+min = 310468.8
+max = 310470.8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfe_top.sdc"]
