@@ -31,7 +31,7 @@ checks-broken: checks-scan-broken checks-reset-broken
 CHECKS_LIBERTY = $(foreach group,AO OA INVBUF SIMPLE SEQ,$(foreach flavour,LVT RVT SLVT, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
 CHECKS_CELLS = $(CHECKS_BUILD)/cells/asap7_cells.v
-CHECKS_MODELS = $(CHECKS_CELLS) tests/unit/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
+CHECKS_MODELS = $(CHECKS_CELLS) tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/ICGx4_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
 
 $(CHECKS_CELLS):
 	@test $(words $(CHECKS_LIBERTY)) -eq 15 || { echo "FAIL cell models: $(words $(CHECKS_LIBERTY)) of 15 Liberty files found"; exit 1; }
