@@ -229,3 +229,83 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - 15,384 (47.5%)
      - `placement 5 <rfe_slice_placement_5.rst>`_
+   * - s7
+     - ``rfe_slice``
+     - synthesis of fb2adb1 to GDS on 261.36 x 198.72 um, no repair after global routing
+     - -189.8 routed, extracted (-26.6 after the tree)
+     - -46.7
+     - -50 SS, -73 FF
+     - not read
+     - 0 after 8 passes; sign-off drc passes
+     - 16,968 (47.4%)
+     - `route 2 <rfe_slice_route_2.rst>`_, `sign-off 1 <rfe_slice_signoff_1.rst>`_
+   * - s8
+     - ``rfe_slice``
+     - s7's tree, global route with repair (stopped before detailed routing)
+     - -41.8 on global-route parasitics
+     - -0.63
+     - repair running
+     - not read
+     - not run
+     -
+     - `route 2 <rfe_slice_route_2.rst>`_
+   * - t8
+     - ``rfe_top``
+     - detailed placement, notification handshake apart from the data
+     - -292.9
+     - -13.2
+     - not run
+     - not read
+     - not run
+     -
+     - `top placement 3 <rfe_top_placement_3.rst>`_
+   * - t9
+     - ``rfe_top``
+     - four-entry handshake buffer
+     - -446.7
+     - -6.3
+     - not run
+     - not read
+     - not run
+     -
+     - `top placement 3 <rfe_top_placement_3.rst>`_
+   * - t10
+     - ``rfe_top``
+     - data side a cycle later (ca8c9f2)
+     - -416.5
+     - -12.7
+     - not run
+     - not read
+     - not run
+     -
+     - `top placement 3 <rfe_top_placement_3.rst>`_
+   * - t11
+     - ``rfe_top``
+     - ca8c9f2 on the s7 views at a placement density of 0.40: clock tree, global route (1,882 gcells of overflow), detailed route
+     - -439.6 after the tree
+     - -35.4
+     - -78 (5 ps margin)
+     - not read
+     - running
+     -
+     - `top route 2 <rfe_top_route_2.rst>`_
+   * - t12 to t18
+     - ``rfe_top``
+     - detailed placements of the notification and crossbar changes
+     - -173.1 to -50.3
+     - -18.4 to -1.34
+     - not run
+     - not read
+     - not run
+     -
+     - `top placement 3 <rfe_top_placement_3.rst>`_
+   * - t19
+     - ``rfe_top``
+     - detailed placement of f396cba on the s7 views
+     - -37.1
+     - -0.32
+     - not run
+     - not read
+     - not run
+     -
+     - `top placement 3 <rfe_top_placement_3.rst>`_
