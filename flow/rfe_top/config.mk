@@ -73,7 +73,10 @@ export SCAN_EXCLUDE = *u_core_reset* *u_apb_reset*
 # placement
 # the routability mode never reaches its target in the nearly empty strip,
 # and in one run its inflation made the placer diverge (GPL-0305)
-export PLACE_DENSITY = 0.60
+# at 0.60 the placer gathered the crossbar in the middle of the strip, and the
+# global route overflowed there by 12,626 gcells (run t7); at 0.40 it spread
+# the strip's logic and overflowed by 1,882 (run t11)
+export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export RFE_REPEATER_STEP = 120
 export SPARE_AREA_PCT = 2.5
