@@ -59,6 +59,34 @@ modes = ["func"]
 input_ns = [0.0, 0.425]
 output_ns = [0.0, 0.425]
 
+# constant outputs and unread inputs
+[[allow]]
+what = "constant_output"
+names = ["dma0_awburst[0]", "dma0_awburst[1]", "dma1_awburst[0]", "dma1_awburst[1]", "dma2_awburst[0]",
+         "dma2_awburst[1]", "dma3_awburst[0]", "dma3_awburst[1]", "dma0_awsize[0]",
+         "dma0_awsize[1]", "dma0_awsize[2]", "dma1_awsize[0]", "dma1_awsize[1]", "dma1_awsize[2]",
+         "dma2_awsize[0]", "dma2_awsize[1]", "dma2_awsize[2]", "dma3_awsize[0]", "dma3_awsize[1]",
+         "dma3_awsize[2]"]
+reason = "every burst is INCR of 32-byte beats, so AWBURST and AWSIZE are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["ntf_data[123]", "ntf_data[124]", "ntf_data[125]", "ntf_data[126]", "ntf_data[127]"]
+reason = "the reserved bits of the notification word are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["upd_data[140]", "upd_data[141]", "upd_data[142]", "upd_data[143]", "upd_data[144]",
+         "upd_data[145]", "upd_data[146]", "upd_data[147]", "upd_data[148]", "upd_data[149]",
+         "upd_data[150]", "upd_data[151]", "upd_data[152]", "upd_data[153]", "upd_data[154]",
+         "upd_data[155]", "upd_data[156]", "upd_data[157]", "upd_data[158]", "upd_data[159]"]
+reason = "bits 159 to 140 of the update word are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge takes a transfer in its setup phase and holds it until PREADY, so the access phase needs no PENABLE"
+
 # macros
 [[macro]]
 name = "fakeram_256x128"
