@@ -116,6 +116,23 @@ scheme = "qualified"
 from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_regs.ack_rdata"]
 reason = "request words are held from before the request rises until the acknowledge is seen, and the read word from before the acknowledge rises until the request falls"
 
+# slice boundary
+# the slice's tied outputs have no clock in its timing view, so they read as
+# asynchronous at the top
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.sts", "u_slice*.evt_data"]
+to = ["u_regs.sts_in", "u_notify.g_slice[*].g_entry[*].entry", "u_notify.g_slice[*].ring"]
+modes = ["func"]
+reason = "the slice ties these bits low (sts[7] in A0, the event word's kind bit 3, slice index and ring offset), so they never change"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs carry data only in shift; in func scan_en holds every scan flop on its functional input, and their path has a setup false path with its reason in the constraints"
+
 # resets
 [[crossing]]
 scheme = "reset"
