@@ -244,7 +244,7 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - s7's tree, global route with repair (stopped before detailed routing)
      - -41.8 on global-route parasitics
      - -0.63
-     - repair running
+     - -24.9 (10 ps margin), stopped before its database was written
      - not read
      - not run
      -
@@ -282,12 +282,12 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
    * - t11
      - ``rfe_top``
      - ca8c9f2 on the s7 views at a placement density of 0.40: clock tree, global route (1,882 gcells of overflow), detailed route
-     - -439.6 after the tree
-     - -35.4
-     - -78 (5 ps margin)
+     - -536.7 routed (sign-off; -439.6 after the tree)
+     - -349.4
+     - -171 SS, -130 FF
      - not read
-     - running
-     -
+     - 0 after 17 passes; DRC not run in sign-off
+     - 227,820 with the slices (74% of the core)
      - `top route 2 <rfe_top_route_2.rst>`_
    * - t12 to t18
      - ``rfe_top``
@@ -309,3 +309,23 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      -
      - `top placement 3 <rfe_top_placement_3.rst>`_
+   * - s9
+     - ``rfe_slice``
+     - synthesis of 881268b (frozen RTL) to its clock tree, global route with repair stopped in hold repair
+     - -46.5 after the tree; -97.1 after repair at global route
+     - -7.2
+     - -192.9 at an SRAM data input
+     - not read
+     - not run
+     -
+     - `route 2 <rfe_slice_route_2.rst>`_
+   * - t20
+     - ``rfe_top``
+     - synthesis of 1a82964 (frozen RTL) on the s9 views to its clock tree
+     - -370.7 after the tree
+     - -6.7
+     - -29.5 (5 ps margin)
+     - not read
+     - not run
+     -
+     - `top route 2 <rfe_top_route_2.rst>`_

@@ -120,8 +120,16 @@ resizer's first cell swap crashed in the global router's database callback:
 
 The stage was dropped, and the repair after global routing is switched on
 again for the next run (commit 46f02cd), which takes about 50 minutes but
-repairs on the global routes that the detailed router then follows. A run
-from s7's tree with that repair (s8) was started.
+repairs on the global routes that the detailed router then follows. Run s8
+took s7's tree through that repair and read -41.8 ps of setup (26
+endpoints) and -24.9 ps of hold against its 10 ps margin on global-route
+parasitics; it was stopped before writing its database, to give the machine
+to the top's detailed route. Run s9 built the frozen RTL (881268b) to its
+tree at -46.5 ps, and its repair at global route read -97.1 ps (368
+endpoints) and then stalled in hold repair at -192.9 ps on the data inputs of
+a staging SRAM (``u_staging/g_bank[0].u_high/u_ram/wd_in``), whose clock tap
+serves the address registers' arrival, not the data registers'. It was
+stopped at the end of the session.
 
 Not checked
 -----------

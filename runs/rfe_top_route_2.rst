@@ -82,7 +82,40 @@ arrive at 620 to 638 ps on average at SS, and each gate is clocked well ahead
 of the registers that launch its enable, so the enable loses most of that
 insertion. Run t20 stopped after its tree, for the next session.
 
+Sign-off of the routed top
+--------------------------
+
+``rfe_top_route_2.png`` shows the final layout, drawn from its DEF with the
+slice's abstract. ``signoff run signoff/rfe_top.toml`` judged the GDS with
+``--only timing,placement,macros,grid,routing,power,ir,equiv,structure,crossings``
+from a checkout of ca8c9f2, DRC and LVS left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, grid, equiv, parasitics, corners
+     - pass
+   * - structure, crossings
+     - failed on unlisted constant outputs, unread inputs and the slices'
+       tied outputs; listed with reasons since, and both pass on this
+       netlist
+   * - slack
+     - setup -536.7 ps at SS (5,155 endpoints) on ``u_notify.g_slice[3]``,
+       the loop that the frozen RTL removes; hold -171 ps at SS and -130 ps
+       at FF from ``u_slice1/plc_data`` into ``u_write_port1.in_spare``
+   * - electrical
+     - 992 to 1,457 pins over the slew limit, worst 2.3 ns on the SE pins of
+       split clock gates, as in the slice
+
+The project's flat timing of the same top with its four routed slices read
+setup -536.7 ps and hold -187.8 ps at SS in func, and hold -56.7 to
+-75.3 ps in shift.
+
 Not checked
 -----------
 
-Routed timing, fill, GDS and sign-off of t11 follow below when they finish.
+DRC and LVS of the top were not run. The clocks, power and IR checks of the
+same sign-off run had not finished when this record was written. The top's
+slice views came from run s7's clock tree stage, not from its routed slice.

@@ -2,11 +2,11 @@
 
 Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, built in ASAP7 at 1.0625 GHz. It takes in-order TCP payload from the NIC's TCP offload engine, removes MPA markers, checks each FPDU's CRC32C, parses the DDP and RDMAP headers, checks steering tags and hands validated placements to the host DMA engine on four AXI4 write ports. Four identical slices (the hardened partition `rfe_slice`, placed four times) each take one 256-bit beat per cycle, and the top `rfe_top` holds the 1,024-entry steering-tag table, the write ports, the notification path and the APB registers. Two revisions are delivered: A0, and B0, a metal-only respin of A0.
 
-![The slice of run s7 after routing and fill: the context SRAM in the north-west and the two staging pairs](runs/rfe_slice_route_2.png)
+![The top of run t11 after routing: four slices under the power mesh along the north edge, the table banks upright in the south strip](runs/rfe_top_route_2.png)
 
-The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0.
+The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-The slice has a GDS and a whole sign-off run (run s7, RTL of commit fb2adb1, before the last fixes), which fails on timing, clock skew and slew, IR drop and the match of its netlist to the RTL, each listed in signoff/pending with its figure. The top places within the goal on the frozen RTL (run t19, -37.1 ps), and run t11 (RTL of commit ca8c9f2) took it through its clock tree and global route into detailed routing. What is open stands in signoff/pending with its figure.
+Both levels have a GDS, built from RTL that predates the freeze: the slice in run s7 (commit fb2adb1) with a whole sign-off run, and the top in run t11 (commit ca8c9f2) with sign-off of its timing, layout, logic and crossings, DRC and LVS left out. Both fail on timing, the slice also on clock skew, slew, IR drop and the match of its netlist to the RTL; each miss stands in signoff/pending with its figure. On the frozen RTL the slice places at -41.6 ps and the top at -37.1 ps (runs s4 and t19), and runs s9 and t20 took both through their clock trees for the next pass. No B0 layout exists yet.
 
 ## Targets
 
@@ -14,9 +14,9 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice placed at -41.6 ps (s4, b43f09f), routed and extracted at -189.8 ps without repair after global routing (s7, sign-off); -41.8 ps after that repair on global-route parasitics (s8); top placed at -37.1 ps (t19, f396cba), -439.6 ps after its clock tree (t11, ca8c9f2) |
-| hold at SS and FF, 8 ps uncertainty | met | slice -50 ps at SS and -73 ps at FF on CRC scan inputs (s7, sign-off); top -78 ps against its 5 ps margin after the tree (t11, 7,899 hold buffers) |
-| APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on the slice (s7) |
+| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: placed -41.6 ps (s4, b43f09f), routed -189.8 ps without repair after global routing (s7, sign-off); top: placed -37.1 ps (t19, f396cba), routed -536.7 ps on a loop that f396cba removes (t11, ca8c9f2, sign-off), -370.7 ps after the tree on the frozen RTL (t20) |
+| hold at SS and FF, 8 ps uncertainty | met | slice -50 ps at SS and -73 ps at FF on CRC scan inputs (s7, sign-off); top -171 ps at SS from the slices' placement outputs (t11, sign-off) |
+| APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
 | port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers spread 118 to 124 ps about their mean against 47 ps (s7, listed) |
 | clock skew across a slice boundary | 30 ps | 75 to 215 ps (t7, placement parasitics), listed |
 | utilization of `rfe_slice` | 48% | 47.4% routed (s7) |
@@ -24,12 +24,12 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | channels between slices | at most 12 um | 0 um, abutted |
 | SLVT share of cells | at most 25% at each level | 12.0% in the routed slice (s7); 12.2% at the top (t6) |
 | static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.71% on VSS and 0.66% on VDD (s7, sign-off, listed); top not yet run |
-| routing layers | M1 to M5 in the slice, to M7 at the top | set in the flow; the routed slice uses M2 to M5 (s7) |
+| routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s7), the routed top M2 to M7 (t11) |
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
 | spare cells | 2 to 3% of cell area at each level | 2.03% in the routed slice, 2.01 times as dense beside the CRC (s7); 2.22% at the top (t6) |
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
 | `bench_ingress_beats_per_cycle` | at least 1.0 | 1.0000 in the bench run workload (s7 sign-off); separate 64-byte writes drain at only 0.40 (listed) |
-| coverage, lines and branches | at least 90% | slice 98.8% and 97.6%, top 99.0% and 97.9%, on the ten runs that passed at 8adbd0c; not yet run on the frozen RTL |
+| coverage, lines and branches | at least 90% | slice 99.4% and 98.7% on the frozen RTL (881268b); the top passes in the same run, figures not read |
 | cells, slice and top | about 26,000 and 15,000 planned | 93,680 logic cells in the slice (s7) and 66,494 at the top (t6), over the planned sizes (listed) |
 | B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); no B0 layout or layer comparison yet |
 
