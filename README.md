@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-Both levels have a GDS, built from RTL that predates the freeze: the slice in run s7 (commit fb2adb1) with a whole sign-off run, and the top in run t11 (commit ca8c9f2) with sign-off of its timing, layout, logic and crossings, DRC and LVS left out. Both fail on timing, the slice also on clock skew, slew, IR drop and the match of its netlist to the RTL; each miss stands in signoff/pending with its figure. On the frozen RTL the slice places at -41.6 ps and the top at -37.1 ps (runs s4 and t19), and runs s9 and t20 took both through their clock trees for the next pass. No B0 layout exists yet.
+Both levels have a GDS, built from RTL that predates the freeze: the slice in run s7 (commit fb2adb1) with a whole sign-off run, and the top in run t11 (commit ca8c9f2) with sign-off of its timing, layout, logic and crossings, DRC and LVS left out. Both fail on timing, the slice also on clock skew, slew, IR drop and the match of its netlist to the RTL; each miss stands in signoff/pending with its figure. On the frozen RTL the top places at -37.1 ps (run t19), within the goal of -47 ps, and the slice at -89.8 ps (run s9, -46.5 ps after its tree), outside it; runs s9 and t20 took both through their clock trees for the next pass. No B0 layout exists yet.
 
 ## Targets
 
@@ -14,7 +14,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: placed -41.6 ps (s4, b43f09f), routed -189.8 ps without repair after global routing (s7, sign-off); top: placed -37.1 ps (t19, f396cba), routed -536.7 ps on a loop that f396cba removes (t11, ca8c9f2, sign-off), -370.7 ps after the tree on the frozen RTL (t20) |
+| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: placed -41.6 ps (s4, b43f09f) and -89.8 ps on the frozen RTL (s9, 881268b), routed -189.8 ps without repair after global routing (s7, sign-off); top: placed -37.1 ps (t19, f396cba), routed -536.7 ps on a loop that f396cba removes (t11, ca8c9f2, sign-off), -370.7 ps after the tree on the frozen RTL (t20) |
 | hold at SS and FF, 8 ps uncertainty | met | slice -50 ps at SS and -73 ps at FF on CRC scan inputs (s7, sign-off); top -171 ps at SS from the slices' placement outputs (t11, sign-off) |
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
 | port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers spread 118 to 124 ps about their mean against 47 ps (s7, listed) |
