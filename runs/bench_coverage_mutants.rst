@@ -225,3 +225,43 @@ mutants were not run with ``drops`` and ``tags``, the scan mode branches
 of ``rfe_crc32c`` (``wb_bubble``) is still reached by no run. The RTL of
 ``rfe_notify``, ``rfe_regs``, ``rfe_table_update``, ``rfe_top`` and
 ``rfe_write_port`` was being changed for timing while the second run read it.
+
+On the frozen RTL
+-----------------
+
+Once the faults behind drops and tags were fixed (commits ddd3be3 and
+404b89f), and a third fault that the stronger tags run found (a run of
+zero-length tagged writes that left three headers waiting in the FPDU align
+stage), all twelve runs passed at both levels, and ``signoff run --only
+design,bench,coverage,mutants`` ran on commit 881268b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``rfe_slice``
+     - 12 of 12
+     - 99.4%
+     - 98.7%
+     - 26 of 30
+     - 16 of 20
+   * - ``rfe_top``
+     - 12 of 12
+     - 99.4%
+     - 98.7%
+     - 22 of 30 (26 needed)
+     - 16 of 20
+
+The survivors at the top include an ingress configuration slot during reset,
+the cache's clear-done flag, a parser room term, an FPDU align peek flag and
+a notification gate's test pin; the slice's five survivors lie in
+``rfe_place`` (``dead``, ``last_ext_end``) and ``rfe_fpdu_align``
+(``mark_end``, ``peek_needs``). None has a better test yet. ``rfe_crc32c`` is
+still kept out of the mutants: a trial with its written Verilog passed every
+unit and bench run as its source does, which suggests the keep entry is no
+longer needed, but no mutants run has confirmed it.
