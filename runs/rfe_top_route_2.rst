@@ -108,6 +108,16 @@ from a checkout of ca8c9f2, DRC and LVS left out:
    * - electrical
      - 992 to 1,457 pins over the slew limit, worst 2.3 ns on the SE pins of
        split clock gates, as in the slice
+   * - macros, power, sdc, exceptions
+     - pass
+   * - ir
+     - 4.33% on VDD and 4.61% on VSS against 2.5%, worst inside ``u_slice3``
+   * - clocks
+     - port register skew up to 109 ps against 47 ps, at the update port
+       registers; 25 clock pins at up to 174 ps of slew at TT against 60 ps
+   * - constrained
+     - 8 registers of ``rfe_notify`` untimed: they take a slice output that
+       the slice ties low, which its timing view gives no arc
 
 The project's flat timing of the same top with its four routed slices read
 setup -536.7 ps and hold -187.8 ps at SS in func, and hold -56.7 to
@@ -116,6 +126,6 @@ setup -536.7 ps and hold -187.8 ps at SS in func, and hold -56.7 to
 Not checked
 -----------
 
-DRC and LVS of the top were not run. The clocks, power and IR checks of the
-same sign-off run had not finished when this record was written. The top's
+DRC and LVS of the top were not run, and the routing check of the same run
+had not finished when this record was written. The top's
 slice views came from run s7's clock tree stage, not from its routed slice.
