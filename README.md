@@ -23,7 +23,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | utilization of the top's own region | 56% | 17.7% (t6); the upright table banks set the strip's height, see doc/design_review.rst |
 | channels between slices | at most 12 um | 0 um, abutted |
 | SLVT share of cells | at most 25% at each level | 12.0% in the routed slice (s7); 12.2% at the top (t6) |
-| static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.71% on VSS and 0.66% on VDD (s7, sign-off, listed); top not yet run |
+| static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.71% on VSS and 0.66% on VDD (s7, sign-off); top 4.61% on VSS and 4.33% on VDD (t11, sign-off); both listed |
 | routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s7), the routed top M2 to M7 (t11) |
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
 | spare cells | 2 to 3% of cell area at each level | 2.03% in the routed slice, 2.01 times as dense beside the CRC (s7); 2.22% at the top (t6) |
