@@ -95,7 +95,7 @@ from a checkout of ca8c9f2, DRC and LVS left out:
 
    * - check
      - result
-   * - placement, grid, equiv, parasitics, corners
+   * - placement, grid, routing, equiv, parasitics, corners
      - pass
    * - structure, crossings
      - failed on unlisted constant outputs, unread inputs and the slices'
@@ -126,6 +126,6 @@ setup -536.7 ps and hold -187.8 ps at SS in func, and hold -56.7 to
 Not checked
 -----------
 
-DRC and LVS of the top were not run, and the routing check of the same run
-had not finished when this record was written. The top's
+DRC and LVS of the top were not run. The run ended SIGNOFF FAIL with 10
+checks passed. The top's
 slice views came from run s7's clock tree stage, not from its routed slice.
