@@ -1048,7 +1048,7 @@ module rfe_top_tb;
              bursts_done[0] + bursts_done[1] + bursts_done[2] + bursts_done[3]);
   endtask
 
-  // directed stimulus helpers
+  // directed stimulus tasks
   function automatic rfe_segment whole_segment(rfe_conn item, rfe_fpdu fpdus[$]);
     foreach (fpdus[i]) item.stream.add(fpdus[i]);
     return item.stream.cut_all();
