@@ -2012,10 +2012,21 @@ module rfe_place #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // plc_ready reaches only this gate's enable. as a register enable it started
+  // the count's carry chain and came 90 ps late at placement
+  logic runs_gclk;
+
+  rfe_clock_gate u_runs_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (plc_valid && plc_ready && plc_last)),
+    .test_mode (test_mode),
+    .gclk      (runs_gclk)
+  );
+
+  always_ff @(posedge runs_gclk) begin
     if (!rst_n) begin
       runs_done <= '0;
-    end else if (plc_valid && plc_ready && plc_last) begin
+    end else if (plc_valid && plc_last) begin
       runs_done <= runs_done + 8'd1;
     end
   end
