@@ -1,8 +1,11 @@
 # macro clock taps
 # a macro clock pin is driven by a buffer of its own beside it, fed from the
 # tree net whose arrival, plus the buffer and its wire, comes nearest to the
-# wanted time. tree nets within 150 um of the pin are candidates, and the
-# root net is always one
+# wanted time. tree nets within 60 um of the pin are candidates, and the
+# root net is always one. an unbuffered clock wire of 150 um read 190 ps at
+# global route in run s9, against about 15 ps estimated, so no tap wire and
+# no trunk hop is longer than 60 um
+set ::rfe_tap_reach 60.0
 
 # nets of the clk tree, from the root down through its buffers
 proc rfe_tree_nets {root} {
@@ -40,7 +43,7 @@ proc rfe_tap {block root macro wanted master} {
       set arrival [get_property [get_pins [$cell getName]/[[$driver getMTerm] getName]] arrival_max_rise]
       set box [$cell getBBox]
       set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
-      if {$net ne $root && $distance > 150 * $units} {
+      if {$net ne $root && $distance > $::rfe_tap_reach * $units} {
         continue
       }
     }
@@ -56,15 +59,15 @@ proc rfe_tap {block root macro wanted master} {
 
   # trunk from the root
   # where no tree net near the pin comes within 30 ps of the wanted time,
-  # the pin is fed from the root by a chain of buffers about every 150 um,
+  # the pin is fed from the root by a chain of buffers about every 60 um,
   # and more buffers are added at its end until the estimate reaches the time
   if {$best_cost > 30.0} {
     set root_pin [[$block findBTerm clk] getBBox]
     set rx [expr {([$root_pin xMin] + [$root_pin xMax]) / 2}]
     set ry [expr {([$root_pin yMin] + [$root_pin yMax]) / 2}]
     set distance [expr {abs($px - $rx) + abs($py - $ry)}]
-    set hops [expr {max(1, int(ceil($distance / (150.0 * $units))))}]
-    set estimate [expr {20.0 + $hops * (25.0 + 0.1 * 150.0)}]
+    set hops [expr {int(ceil($distance / ($::rfe_tap_reach * $units))) + 1}]
+    set estimate [expr {20.0 + $hops * (25.0 + 0.1 * $::rfe_tap_reach)}]
     while {$estimate + 25.0 < $wanted} {
       incr hops
       set estimate [expr {$estimate + 25.0}]

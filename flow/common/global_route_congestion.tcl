@@ -9,3 +9,9 @@ proc ::global_route {args} {
   }
   ::rfe_global_route {*}$args
 }
+
+# clock layers
+# the tree is built and repaired with M5 wire estimates, and clock nets left
+# on M2 and M3 came out several times slower at global route (run s9), so
+# they are kept on the level's upper layers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(RFE_CLOCK_LAYERS)

@@ -63,9 +63,13 @@ export PRE_CTS_TCL = $(SLICE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
 export RFE_SLICE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-# only the root net gets a tree, since every gate drives one leaf net, and no
-# delay is added to balance the gates against the registers
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk -no_insertion_delay \
+# only the root net gets a tree, since every gate drives one leaf net. the
+# builder counts each gate's own delay and leaf as the gate's insertion
+# delay, so that gated and free registers are balanced: without that, run
+# s10 clocked gated CRC registers 137 ps after their scan neighbours and hold
+# repair stopped 74 ps short. the SRAMs, whose views give large insertion
+# delays, are off the clock net while the tree is built
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk -balance_levels \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # hold inside the slice reads a few ps worse in flat timing at the top
 export HOLD_SLACK_MARGIN = 10
@@ -74,6 +78,7 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+export RFE_CLOCK_LAYERS = M4-M5
 # the global router ends on a few gcells of overflow in the CRC (33 in run s2,
 # all of one track, after 30 extra passes, and 1,028 after 10), which the
 # detailed router resolves, so it may pass them on. the kit has no antenna
