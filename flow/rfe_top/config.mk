@@ -89,11 +89,12 @@ export POST_DETAIL_PLACE_TCL = $(RFE_TOP_FLOW)/post_detail_place.tcl
 # gates are split as in the slice, and the tree builder gets only the two
 # root nets, with LVT buffers, since an RVT tree took about 800 ps at SS.
 # the banks and slices are tapped in the hook, and timing is repaired there
-# once the constraints are read again
+# once the constraints are read again. the builder balances each gate by its
+# own delay and leaf, as in the slice
 export PRE_CTS_TCL = $(RFE_TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(RFE_TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk pclk} -no_insertion_delay \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk pclk} -balance_levels \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
@@ -101,6 +102,7 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export RFE_CLOCK_LAYERS = M5-M7
 # overflow and antennas as in the slice
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(RFE_ROOT)/flow/common/global_route_congestion.tcl

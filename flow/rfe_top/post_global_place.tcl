@@ -2,6 +2,8 @@ set flow [file dirname [info script]]
 set common [file join $flow .. common]
 set block [ord::get_db_block]
 
+source [file join $flow port_cells.tcl]
+
 # design rules
 # repaired ahead of the spares, so that the spare share counts the buffers
 estimate_parasitics -placement

@@ -1,0 +1,112 @@
+# west port logic
+# the placer drew the update, notification and APB port registers toward the
+# middle of the strip, up to 480 um from their pins (run t20), and the update
+# port missed its budget by 370 ps. the cells between each west pin and its
+# first registers or clock gates are moved beside the pin, west of bank 0,
+# and the detailed placer legalizes them later. buffers count as no level,
+# since the long wires already carry repeaters here (run t21)
+
+proc rfe_port_cone {net direction depth} {
+  set cells {}
+  if {$net eq "NULL" || $depth > 2} {
+    return $cells
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$direction eq "in" && ![$iterm isInputSignal]} {
+      continue
+    }
+    if {$direction eq "out" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$master isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lappend cells $inst
+    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    # a wide cone is shared logic, not port logic
+    set next [expr {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]] ? $depth : $depth + 1}]
+    if {$direction eq "in"} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] <= 33} {
+          lappend cells {*}[rfe_port_cone [$out getNet] in $next]
+        }
+      }
+    } else {
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL" && [llength [[$in getNet] getITerms]] <= 33} {
+          lappend cells {*}[rfe_port_cone [$in getNet] out $next]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+set placed [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match upd_* $name] && ![string match ntf_* $name] && ![string match apb_* $name]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  set column 0
+  foreach inst [rfe_port_cone [$bterm getNet] $direction 0] {
+    if {[dict exists $placed [$inst getName]]} {
+      continue
+    }
+    dict set placed [$inst getName] 1
+    set x [expr {[$core xMin] + round((3.0 + 2.0 * $column) * $units)}]
+    set y [expr {max([$core yMin], min($pin_y, [$core yMax] - $units))}]
+    $inst setLocation $x $y
+    incr column
+    incr moved
+  }
+}
+puts "rfe: $moved port cells moved beside their west pins"
+if {$moved == 0} {
+  error "rfe: no cell found behind the west ports"
+}
+
+# event inputs under each slice
+# the notification unit merges all four slices at the west end, and its
+# per-slice input registers followed it there: slice 3's events crossed
+# 600 um and missed by 77 ps after the tree (run t21). the cells between each
+# slice's event pins and the first registers are moved under those pins
+set moved 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "rfe_slice"} {
+    continue
+  }
+  set bottom [[$slice getBBox] yMin]
+  foreach iterm [$slice getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match evt_* $name] || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row 0
+    foreach inst [rfe_port_cone [$iterm getNet] in 0] {
+      if {[dict exists $placed [$inst getName]]} {
+        continue
+      }
+      dict set placed [$inst getName] 1
+      $inst setLocation $pin_x [expr {$bottom - round((3.0 + 1.5 * $row) * $units)}]
+      incr row
+      incr moved
+    }
+  }
+}
+puts "rfe: $moved cells moved under the slices' event pins"
+if {$moved == 0} {
+  error "rfe: no cell found behind the slices' event pins"
+}
