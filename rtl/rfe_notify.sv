@@ -265,8 +265,10 @@ module rfe_notify (
         .gclk      (entry_gclk)
       );
 
+      // kinds run from 1 to 4 and the slice ties bit 3 low, so that bit is
+      // not stored. a register on it would have no timing arc from the slice
       always_ff @(posedge entry_gclk) begin
-        entry <= '{qn: evt_data[s][122:119], body: evt_data[s][102:6], kind: evt_data[s][3:0]};
+        entry <= '{qn: evt_data[s][122:119], body: evt_data[s][102:6], kind: {1'b0, evt_data[s][2:0]}};
       end
 
       assign queue[e] = entry;
