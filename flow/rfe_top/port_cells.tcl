@@ -76,37 +76,3 @@ if {$moved == 0} {
   error "rfe: no cell found behind the west ports"
 }
 
-# event inputs under each slice
-# the notification unit merges all four slices at the west end, and its
-# per-slice input registers followed it there: slice 3's events crossed
-# 600 um and missed by 77 ps after the tree (run t21). the cells between each
-# slice's event pins and the first registers are moved under those pins
-set moved 0
-foreach slice [$block getInsts] {
-  if {[[$slice getMaster] getName] ne "rfe_slice"} {
-    continue
-  }
-  set bottom [[$slice getBBox] yMin]
-  foreach iterm [$slice getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {![string match evt_* $name] || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set row 0
-    foreach inst [rfe_port_cone [$iterm getNet] in 0] {
-      if {[dict exists $placed [$inst getName]]} {
-        continue
-      }
-      dict set placed [$inst getName] 1
-      $inst setLocation $pin_x [expr {$bottom - round((3.0 + 1.5 * $row) * $units)}]
-      incr row
-      incr moved
-    }
-  }
-}
-puts "rfe: $moved cells moved under the slices' event pins"
-if {$moved == 0} {
-  error "rfe: no cell found behind the slices' event pins"
-}
