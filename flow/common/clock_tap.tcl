@@ -4,8 +4,11 @@
 # wanted time. tree nets within 60 um of the pin are candidates, and the
 # root net is always one. an unbuffered clock wire of 150 um read 190 ps at
 # global route in run s9, against about 15 ps estimated, so no tap wire and
-# no trunk hop is longer than 60 um
-set ::rfe_tap_reach 60.0
+# no trunk hop is longer than 60 um. a level whose clock layers are wider
+# may set a longer reach before it sources this file
+if {![info exists ::rfe_tap_reach]} {
+  set ::rfe_tap_reach 60.0
+}
 
 # nets of the clk tree, from the root down through its buffers
 proc rfe_tree_nets {root} {

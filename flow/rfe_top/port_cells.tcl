@@ -4,9 +4,13 @@
 # port missed its budget by 370 ps. the cells between each west pin and its
 # first registers or clock gates are moved beside the pin, west of bank 0,
 # and the detailed placer legalizes them later. buffers count as no level,
-# since the long wires already carry repeaters here (run t21)
+# since the long wires already carry repeaters here (run t21). a register is
+# moved only where the port reaches it through buffers alone: a register
+# that also takes the update sequencer's state stays with the sequencer,
+# since moving upd_held west put the bank grant, the sequencer and the
+# register 860 um apart in one cycle (-108 ps in run t23)
 
-proc rfe_port_cone {net direction depth} {
+proc rfe_port_cone {net direction depth {pure 1}} {
   set cells {}
   if {$net eq "NULL" || $depth > 2} {
     return $cells
@@ -23,22 +27,30 @@ proc rfe_port_cone {net direction depth} {
     if {[$master isBlock] || [$inst isFixed]} {
       continue
     }
+    if {[$master isSequential]} {
+      if {$pure} {
+        lappend cells $inst
+      }
+      continue
+    }
     lappend cells $inst
-    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]]} {
       continue
     }
     # a wide cone is shared logic, not port logic
-    set next [expr {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]] ? $depth : $depth + 1}]
+    set buffer [expr {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]}]
+    set next [expr {$buffer ? $depth : $depth + 1}]
+    set still_pure [expr {$pure && $buffer}]
     if {$direction eq "in"} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] <= 33} {
-          lappend cells {*}[rfe_port_cone [$out getNet] in $next]
+          lappend cells {*}[rfe_port_cone [$out getNet] in $next $still_pure]
         }
       }
     } else {
       foreach in [$inst getITerms] {
         if {[$in isInputSignal] && [$in getNet] ne "NULL" && [llength [[$in getNet] getITerms]] <= 33} {
-          lappend cells {*}[rfe_port_cone [$in getNet] out $next]
+          lappend cells {*}[rfe_port_cone [$in getNet] out $next $still_pure]
         }
       }
     }

@@ -41,6 +41,10 @@ set target [expr {$mean - $insertion}]
 puts [format "rfe: top registers at %.1f ps, slice insertion %.1f ps, slice pins wanted at %.1f ps" $mean $insertion $target]
 
 # clock taps
+# the top's clock nets route on M5 to M7, so its trunk hops may be 100 um
+# long. with 60 um hops the trunks to slices 0 and 3 came 64 ps later than
+# wanted (run t23)
+set ::rfe_tap_reach 100.0
 set root [[$block findBTerm clk] getNet]
 source [file join [file dirname [info script]] .. common clock_tap.tcl]
 
