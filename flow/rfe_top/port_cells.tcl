@@ -8,7 +8,9 @@
 # moved only where the port reaches it through buffers alone: a register
 # that also takes the update sequencer's state stays with the sequencer,
 # since moving upd_held west put the bank grant, the sequencer and the
-# register 860 um apart in one cycle (-108 ps in run t23)
+# register 860 um apart in one cycle (-108 ps in run t23). a gate moves
+# only with a register or clock gate behind it: in run t24 the input mux of
+# upd_held went west while the register stayed, and missed by 806 ps
 
 proc rfe_port_cone {net direction depth {pure 1}} {
   set cells {}
@@ -27,32 +29,37 @@ proc rfe_port_cone {net direction depth {pure 1}} {
     if {[$master isBlock] || [$inst isFixed]} {
       continue
     }
+    if {[string match ICG* [$master getName]]} {
+      lappend cells $inst
+      continue
+    }
     if {[$master isSequential]} {
       if {$pure} {
         lappend cells $inst
       }
       continue
     }
-    lappend cells $inst
-    if {[string match ICG* [$master getName]]} {
-      continue
-    }
-    # a wide cone is shared logic, not port logic
+    # a wide cone is shared logic, not port logic. a gate moves only with a
+    # register or clock gate behind it that moves too
     set buffer [expr {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]}]
     set next [expr {$buffer ? $depth : $depth + 1}]
     set still_pure [expr {$pure && $buffer}]
+    set behind {}
     if {$direction eq "in"} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getITerms]] <= 33} {
-          lappend cells {*}[rfe_port_cone [$out getNet] in $next $still_pure]
+          lappend behind {*}[rfe_port_cone [$out getNet] in $next $still_pure]
         }
       }
     } else {
       foreach in [$inst getITerms] {
         if {[$in isInputSignal] && [$in getNet] ne "NULL" && [llength [[$in getNet] getITerms]] <= 33} {
-          lappend cells {*}[rfe_port_cone [$in getNet] out $next $still_pure]
+          lappend behind {*}[rfe_port_cone [$in getNet] out $next $still_pure]
         }
       }
+    }
+    if {[llength $behind] > 0} {
+      lappend cells $inst {*}$behind
     }
   }
   return $cells
