@@ -8,27 +8,43 @@ synth: rfe_slice-synth rfe_top-synth
 floorplan: rfe_slice-floorplan rfe_top-floorplan
 place: rfe_slice-place rfe_slice-views rfe_top-place
 
-# both levels to GDS, the top on the views of the routed slice
+# both levels to GDS, the top on the views of the routed slice, then B0 of
+# each level from the routed A0 databases
 gds:
 	$(MAKE) rfe_slice-final
 	$(MAKE) rfe_slice-views RFE_SLICE_VIEW_STAGE=6_final
 	$(MAKE) rfe_top-final
+	$(MAKE) b0
+
+.PHONY: b0
+b0:
+	$(MAKE) rfe_slice_b0-synth
+	$(MAKE) rfe_slice_b0-final
+	$(MAKE) rfe_slice_b0-views
+	$(MAKE) rfe_top_b0-synth
+	$(MAKE) rfe_top_b0-final
 
 # sign-off of every level and the project's own checks. each step runs even
 # when an earlier one fails, and the target fails if any did
-SIGNOFF_STEPS = signoff-rfe_slice signoff-rfe_top signoff-own
+SIGNOFF_STEPS = signoff-rfe_slice signoff-rfe_top signoff-rfe_slice_b0 signoff-rfe_top_b0 signoff-own
 signoff: gds
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
 
-.PHONY: signoff-rfe_slice signoff-rfe_top
+.PHONY: signoff-rfe_slice signoff-rfe_top signoff-rfe_slice_b0 signoff-rfe_top_b0
 signoff-rfe_slice:
 	signoff run signoff/rfe_slice.toml
 
 signoff-rfe_top:
 	signoff run signoff/rfe_top.toml
+
+signoff-rfe_slice_b0:
+	signoff run signoff/rfe_slice_b0.toml
+
+signoff-rfe_top_b0:
+	signoff run signoff/rfe_top_b0.toml
 
 # bump model of the top's supplies for IR drop, from its floorplan
 .PHONY: rfe_top-bumps

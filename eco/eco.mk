@@ -22,15 +22,68 @@ b0-rtl:
 	patch -p1 --batch --no-backup-if-mismatch -d $(B0_WORK) -i $(CURDIR)/eco/rfe_top_b0.patch
 
 # changes on the database
+# the slice's change is routed on the routed A0 database, on the slice's own
+# layers
 rfe_slice_b0-eco:
 	mkdir -p $(B0_WORK)
-	ECO_DB=$(B0_SLICE_DB) ECO_SCRIPT=eco/rfe_slice_b0.tcl ECO_OUT=$(B0_WORK)/rfe_slice_b0.odb \
+	ECO_LAYERS=M2-M5 ECO_DRC=$(B0_WORK)/rfe_slice_b0_drc.rpt \
+	  ECO_DB=$(B0_SLICE_DB) ECO_SCRIPT=eco/rfe_slice_b0.tcl ECO_OUT=$(B0_WORK)/rfe_slice_b0.odb \
 	  ECO_REPORT=$(B0_WORK)/rfe_slice_b0_eco.rpt $(B0_OPENROAD) eco/run_eco.tcl
+
+# B0 slice views
+# the flow's final stage runs on the routed ECO as a variant of its own: the
+# netlist from the patched RTL, then reports, parasitics and the GDS
+B0_SLICE_HOME = $(RFE_SLICE_WORK)
+B0_SLICE_RESULTS = $(B0_SLICE_HOME)/results/asap7/rfe_slice/b0
+B0_SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/rfe_slice/config.mk \
+  WORK_HOME=$(B0_SLICE_HOME) \
+  FLOW_VARIANT=b0 \
+  NUM_CORES=$(RFE_SLICE_CORES) \
+  DONT_USE_CELLS='$(RFE_SLICE_DONT_USE)'
+
+.PHONY: rfe_slice_b0-synth rfe_slice_b0-final
+rfe_slice_b0-synth: b0-rtl
+	$(B0_SLICE_FLOW) VERILOG_FILES='$(abspath $(B0_SLICE_RTL))' $(B0_SLICE_RESULTS)/1_2_yosys.v
+
+rfe_slice_b0-final: rfe_slice_b0-eco
+	mkdir -p $(B0_SLICE_RESULTS)
+	cp $(B0_WORK)/rfe_slice_b0.odb $(B0_SLICE_RESULTS)/6_1_fill.odb
+	cp $(dir $(B0_SLICE_DB))6_final.sdc $(B0_SLICE_RESULTS)/6_1_fill.sdc
+	$(B0_SLICE_FLOW) do-6_report do-gds
+
+# B0 slice views, for the B0 top
+.PHONY: rfe_slice_b0-views
+rfe_slice_b0-views:
+	$(MAKE) rfe_slice-views RFE_SLICE_VIEW_STAGE=6_final RFE_SLICE_RESULTS=$(B0_SLICE_RESULTS)
 
 rfe_top_b0-eco:
 	mkdir -p $(B0_WORK)
-	ECO_DB=$(B0_TOP_DB) ECO_SCRIPT=eco/rfe_top_b0.tcl ECO_OUT=$(B0_WORK)/rfe_top_b0.odb \
+	ECO_LAYERS=M2-M7 ECO_DRC=$(B0_WORK)/rfe_top_b0_drc.rpt \
+	  ECO_DB=$(B0_TOP_DB) ECO_SCRIPT=eco/rfe_top_b0.tcl ECO_OUT=$(B0_WORK)/rfe_top_b0.odb \
 	  ECO_REPORT=$(B0_WORK)/rfe_top_b0_eco.rpt $(B0_OPENROAD) eco/run_eco.tcl
+
+# B0 top views, on the B0 slice's views and GDS
+B0_TOP_HOME = $(RFE_TOP_WORK)
+B0_TOP_RESULTS = $(B0_TOP_HOME)/results/asap7/rfe_top/b0
+B0_TOP_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/rfe_top/config.mk \
+  RFE_TOP_DESIGN=$(CURDIR)/designs/rfe_top_b0.json \
+  RFE_SLICE_VIEWS=$(B0_SLICE_RESULTS) \
+  WORK_HOME=$(B0_TOP_HOME) \
+  FLOW_VARIANT=b0 \
+  NUM_CORES=4 \
+  DONT_USE_CELLS='$(RFE_TOP_DONT_USE)'
+
+.PHONY: rfe_top_b0-synth rfe_top_b0-final
+rfe_top_b0-synth: b0-rtl
+	$(B0_TOP_FLOW) $(B0_TOP_RESULTS)/1_2_yosys.v
+
+rfe_top_b0-final: rfe_top_b0-eco
+	mkdir -p $(B0_TOP_RESULTS)
+	cp $(B0_WORK)/rfe_top_b0.odb $(B0_TOP_RESULTS)/6_1_fill.odb
+	cp $(dir $(B0_TOP_DB))6_final.sdc $(B0_TOP_RESULTS)/6_1_fill.sdc
+	$(B0_TOP_FLOW) do-6_report do-gds
 
 # changed cones against the patched RTL
 # each cone is also run against the unpatched RTL, where the proof must fail,

@@ -1,6 +1,16 @@
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
+# routed database
+# global routes are kept up to date from here on, so that only the rewired
+# nets are routed again
+set routed [expr {[info exists ::env(ECO_LAYERS)] && $::env(ECO_LAYERS) ne ""}]
+if {$routed} {
+  set_global_routing_layer_adjustment $::env(ECO_LAYERS) 0.25
+  set_routing_layers -signal $::env(ECO_LAYERS)
+  global_route -start_incremental
+}
+
 proc eco_snapshot {block} {
   set cells {}
   set pins {}
@@ -98,6 +108,44 @@ puts [exec cat $::env(ECO_REPORT)]
 
 if {[llength $failures] > 0 || [llength $gates] == 0 || [llength $gates] > 30} {
   error "eco: [llength $failures] cell changes, [llength $gates] gates"
+}
+
+# routing
+# the rewired nets lose their wires and are routed again. the detailed router
+# can stop on a pin that the change did not touch (DRT-1231), and that net is
+# then routed again too
+if {$routed} {
+  set rewired {}
+  dict for {pin net} $pins_after {
+    set old [dict get $pins_before $pin]
+    if {$old ne $net} {
+      lappend rewired {*}[lsearch -all -inline -not [list $old $net] ""]
+    }
+  }
+  foreach name [lsort -unique $rewired] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set rounds 0
+  while {[catch {detailed_route -output_drc $::env(ECO_DRC) -verbose 1} message]} {
+    incr rounds
+    if {$rounds > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error "eco: detailed routing failed: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: detailed routing stopped at $pin, which is on no net"
+    }
+    puts "eco: $pin has no access point, so [[$iterm getNet] getName] is routed again"
+    if {[[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+    global_route -start_incremental
+    global_route -end_incremental -allow_congestion
+  }
 }
 
 write_db $::env(ECO_OUT)

@@ -4,9 +4,9 @@ design = "designs/rfe_slice_b0.json"
 # the B0 netlist is synthesized from the patched RTL in build/b0/rtl, and the
 # database is the ECO of the routed A0 slice, routed again
 [files]
-synth = "build/b0/rfe_slice_b0/1_2_yosys.v"
-odb = "build/b0/rfe_slice_b0/6_final.odb"
-gds = "build/b0/rfe_slice_b0/6_final.gds"
+synth = "build/rfe_slice/results/asap7/rfe_slice/b0/1_2_yosys.v"
+odb = "build/rfe_slice/results/asap7/rfe_slice/b0/6_final.odb"
+gds = "build/rfe_slice/results/asap7/rfe_slice/b0/6_final.gds"
 
 # metal-only change
 [frozen]

@@ -5,8 +5,8 @@ patience = 3
 # the top's B0 database is the ECO of the routed A0 top, routed again, and it
 # holds the B0 slice
 [vars]
-top = "build/b0/rfe_top_b0"
-slice = "build/b0/rfe_slice_b0"
+top = "build/rfe_top/results/asap7/rfe_top/b0"
+slice = "build/rfe_slice/results/asap7/rfe_slice/b0"
 
 [files]
 synth = "$top/1_2_yosys.v"
