@@ -74,9 +74,16 @@ foreach bterm [$block getBTerms] {
   if {![string match upd_* $name] && ![string match ntf_* $name] && ![string match apb_* $name]} {
     continue
   }
+  # an output register's own inputs come from its unit, and an output has
+  # 566 ps to reach its pin, so output registers stay with their units: in
+  # run t25 upd_ready, moved west, took its inputs from the sequencer 480 um
+  # away and missed by 705 ps
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
   set box [$bterm getBBox]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  set direction in
   set column 0
   foreach inst [rfe_port_cone [$bterm getNet] $direction 0] {
     if {[dict exists $placed [$inst getName]]} {
