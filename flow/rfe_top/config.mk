@@ -106,9 +106,9 @@ export RFE_CLOCK_LAYERS = M5-M7
 # overflow and antennas as in the slice
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(RFE_ROOT)/flow/common/global_route_congestion.tcl
-# as in the slice, the routed database is repaired by ECO rather than
-# inside global routing
-export SKIP_INCREMENTAL_REPAIR = 1
+# repaired after global routing, as in the slice, since the routed database
+# cannot be repaired in place. run t26 went to detailed routing without it
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 
