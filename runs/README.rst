@@ -329,3 +329,73 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      -
      - `top route 2 <rfe_top_route_2.rst>`_
+   * - s10
+     - ``rfe_slice``
+     - synthesis of fdad4c2 (count fix in ``rfe_place``) to its clock tree, clock wires on M4 and M5, stopped in global routing
+     - +0.06 after the tree
+     - 0.0
+     - -74.6 after 11,456 hold buffers
+     - not read
+     - not run
+     - 
+     - `route 3 <rfe_slice_route_3.rst>`_
+   * - s11
+     - ``rfe_slice``
+     - placement of s10, tree builder balancing gates by their insertion delay, to GDS (commit 0c5d0b7)
+     - -2.0 placed, +0.02 after the tree, -4.2 at global route
+     - -0.01 at placement
+     - +10.0 at global route (margin 10)
+     - not read
+     - 0 after 7 passes; see sign-off
+     - see sign-off
+     - `route 3 <rfe_slice_route_3.rst>`_
+   * - t21
+     - ``rfe_top``
+     - RTL of fdad4c2 on the s9 views, west port cells moved, to its clock tree
+     - -392.8 after the tree
+     - -27.3
+     - -57.8 (5 ps margin)
+     - not read
+     - not run
+     - 
+     - `top placement 4 <rfe_top_placement_4.rst>`_
+   * - t22
+     - ``rfe_top``
+     - RTL of 89e2468 on the s11 tree views, event logic moved under the slices, stopped in tree repair
+     - -1,276.6 before repair
+     - -123.2
+     - not run
+     - not read
+     - not run
+     - 
+     - `top placement 4 <rfe_top_placement_4.rst>`_
+   * - t23
+     - ``rfe_top``
+     - floorplan of t22, west port cells only, to its clock tree
+     - -108.1 after the tree
+     - -27.4
+     - -40.7 (5 ps margin)
+     - not read
+     - not run
+     - 
+     - `top placement 4 <rfe_top_placement_4.rst>`_
+   * - t24
+     - ``rfe_top``
+     - floorplan of t22, registers moved only behind buffers, stopped in tree repair
+     - -806.1 before repair
+     - -114.7
+     - not run
+     - not read
+     - not run
+     - 
+     - `top placement 4 <rfe_top_placement_4.rst>`_
+   * - t25
+     - ``rfe_top``
+     - floorplan of t22, gates moved only with a register behind them, stopped in tree repair
+     - -705.5 before repair, -446.5 in repair
+     - -90.0
+     - not run
+     - not read
+     - not run
+     - 
+     - `top placement 4 <rfe_top_placement_4.rst>`_

@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-Both levels have a GDS, built from RTL that predates the freeze: the slice in run s7 (commit fb2adb1) with a whole sign-off run, and the top in run t11 (commit ca8c9f2) with sign-off of its timing, layout, logic and crossings, DRC and LVS left out. Both fail on timing, the slice also on clock skew, slew, IR drop and the match of its netlist to the RTL; each miss stands in signoff/pending with its figure. On the frozen RTL the top places at -37.1 ps (run t19), within the goal of -47 ps, and the slice at -89.8 ps (run s9, -46.5 ps after its tree), outside it; runs s9 and t20 took both through their clock trees for the next pass. No B0 layout exists yet.
+Both levels have now been built from the frozen RTL with two later fixes, each named in its commit (the finished-run count of `rfe_place` behind a clock gate, and the unused kind bit of `rfe_notify`). The slice of run s11 (commit 0c5d0b7) is routed to GDS and had a whole sign-off run (runs/rfe_slice_signoff_2.rst): it passes DRC, LVS, equivalence, crossings, the bench in gate simulation, coverage, mutants, the grid and routing, and misses setup by 55 ps, hold by 3 ps, clock and signal slew, IR drop and the match of its netlist to the RTL, each listed in signoff/pending. The top of run t26 was routed on the final views of s11 without repair after global routing. The earlier GDS of both levels (runs s7 and t11) predate the freeze. No B0 layout exists yet: the slice's B0 change was applied to the routed slice of s11, and its detailed route did not finish.
 
 ## Targets
 
@@ -14,24 +14,24 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: placed -41.6 ps (s4, b43f09f) and -89.8 ps on the frozen RTL (s9, 881268b), routed -189.8 ps without repair after global routing (s7, sign-off); top: placed -37.1 ps (t19, f396cba), routed -536.7 ps on a loop that f396cba removes (t11, ca8c9f2, sign-off), -370.7 ps after the tree on the frozen RTL (t20) |
-| hold at SS and FF, 8 ps uncertainty | met | slice -50 ps at SS and -73 ps at FF on CRC scan inputs (s7, sign-off); top -171 ps at SS from the slices' placement outputs (t11, sign-off) |
+| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: placed -2.0 ps, routed -55.3 ps (s11, fdad4c2, sign-off); top: placed -37.1 ps (t19, f396cba), -39.3 ps after the tree and -259.8 ps at global route without repair (t26, 89e2468) |
+| hold at SS and FF, 8 ps uncertainty | met | slice met at SS, -3.1 ps at FF (s11, sign-off); top -14.8 ps after the tree, -108 ps at global route without repair (t26) |
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
-| port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers spread 118 to 124 ps about their mean against 47 ps (s7, listed) |
+| port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11, sign-off) |
 | clock skew across a slice boundary | 30 ps | 75 to 215 ps (t7, placement parasitics), listed |
-| utilization of `rfe_slice` | 48% | 47.4% routed (s7) |
+| utilization of `rfe_slice` | 48% | 47.2%: 17,050 um2 of cells and 7,022 um2 of SRAM in 50,948 um2 of core (s11, sign-off figures) |
 | utilization of the top's own region | 56% | 17.7% (t6); the upright table banks set the strip's height, see doc/design_review.rst |
 | channels between slices | at most 12 um | 0 um, abutted |
-| SLVT share of cells | at most 25% at each level | 12.0% in the routed slice (s7); 12.2% at the top (t6) |
-| static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.71% on VSS and 0.66% on VDD (s7, sign-off); top 4.61% on VSS and 4.33% on VDD (t11, sign-off); both listed |
-| routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s7), the routed top M2 to M7 (t11) |
+| SLVT share of cells | at most 25% at each level | 12.5% in the routed slice (s11); 6.4% in the routed top (t26) |
+| static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.77% on VSS and 0.52% on VDD (s11, sign-off); top 4.61% on VSS and 4.33% on VDD (t11, sign-off), 3.0% in a trial of the wider mesh now built; both listed |
+| routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s11), the routed top M2 to M7 (t26) |
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
-| spare cells | 2 to 3% of cell area at each level | 2.03% in the routed slice, 2.01 times as dense beside the CRC (s7); 2.22% at the top (t6) |
+| spare cells | 2 to 3% of cell area at each level | 2.02% in the routed slice, twice as dense beside the CRC (s11); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
-| `bench_ingress_beats_per_cycle` | at least 1.0 | 1.0000 in the bench run workload (s7 sign-off); separate 64-byte writes drain at only 0.40 (listed) |
+| `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload (s11 sign-off); separate 64-byte writes drain at only 0.35 to 0.40 (listed) |
 | coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b) |
-| cells, slice and top | about 26,000 and 15,000 planned | 93,680 logic cells in the slice (s7) and 66,494 at the top (t6), over the planned sizes (listed) |
-| B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); no B0 layout or layer comparison yet |
+| cells, slice and top | about 26,000 and 15,000 planned | 93,942 logic cells in the slice (s11) and 69,034 at the top (t11), over the planned sizes (listed) |
+| B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); the slice's applied to the routed s11, whose detailed route did not finish; no B0 layout or layer comparison yet |
 
 ## Documents
 
