@@ -55,7 +55,7 @@ rfe_top-bumps:
 # the project's own checks on the final databases
 .PHONY: signoff-own
 signoff-own:
-	@failed=0; for step in check-physical checks-scan checks-reset-synth; do \
+	@failed=0; for step in check-physical checks-scan checks-reset-placed; do \
 	  $(MAKE) --no-print-directory $$step CHECKS_STAGE=6_final || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 

@@ -75,6 +75,11 @@ names = ["ntf_data[123]", "ntf_data[124]", "ntf_data[125]", "ntf_data[126]", "nt
 reason = "the reserved bits of the notification word are 0"
 
 [[allow]]
+what = "constant_output"
+names = ["ntf_data[3]"]
+reason = "notification kinds run from 1 to 4, so the top bit of the kind field is 0"
+
+[[allow]]
 what = "unread_input"
 names = ["upd_data[140]", "upd_data[141]", "upd_data[142]", "upd_data[143]", "upd_data[144]",
          "upd_data[145]", "upd_data[146]", "upd_data[147]", "upd_data[148]", "upd_data[149]",
