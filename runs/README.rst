@@ -399,3 +399,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - 
      - `top placement 4 <rfe_top_placement_4.rst>`_
+   * - t26
+     - ``rfe_top``
+     - RTL of 89e2468 with inputs only pulling their logic west, tree and floorplan on the s11 final views, routed and finished without repair after global routing
+     - -39.3 after the tree, -259.8 at global route, -286.9 in flat timing
+     - -1.27 after the tree, -88.8 at global route
+     - -14.8 after the tree, -108.0 at global route, -117.7 in flat timing
+     - 3,802 at global route
+     - 0 after 21 passes
+     - see sign-off
+     - `top placement 4 <rfe_top_placement_4.rst>`_, `top route 3 <rfe_top_route_3.rst>`_

@@ -191,3 +191,17 @@ Not checked
 - The B0 sign-off configurations were validated with ``signoff validate``
   only. The files that they name (a B0 synthesis, routed B0 databases and
   GDS, and the B0 slice views) do not exist yet.
+
+On the routed slice
+-------------------
+
+The slice's change was applied to the routed database of run s11 with
+global routes kept up to date around it (``ECO_LAYERS``): it took two spares
+(an inverter 11.5 um from the strobe register and a buffer halfway to the
+port), removed the tie cell from ``sts[7]`` and passed the cell and
+connection checks. The detailed router then passed pin access, which had
+stopped on an untouched scan enable pin (DRT-1231) on run s7, and was killed
+for memory 90 seconds into its first pass, at 20 GB, while a sign-off run
+and the top's placement ran beside it. A full detailed route of the slice
+peaks at 42 GB, so the ECO's route needs the machine to itself. No B0 layout,
+B0 sign-off or layer comparison exists yet.

@@ -2,7 +2,7 @@
 
 Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, built in ASAP7 at 1.0625 GHz. It takes in-order TCP payload from the NIC's TCP offload engine, removes MPA markers, checks each FPDU's CRC32C, parses the DDP and RDMAP headers, checks steering tags and hands validated placements to the host DMA engine on four AXI4 write ports. Four identical slices (the hardened partition `rfe_slice`, placed four times) each take one 256-bit beat per cycle, and the top `rfe_top` holds the 1,024-entry steering-tag table, the write ports, the notification path and the APB registers. Two revisions are delivered: A0, and B0, a metal-only respin of A0.
 
-![The top of run t11 after routing: four slices under the power mesh along the north edge, the table banks upright in the south strip](runs/rfe_top_route_2.png)
+![The top of run t26 after routing: four slices under the power mesh along the north edge, the table banks upright in the south strip](runs/rfe_top_route_3.png)
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
