@@ -346,8 +346,8 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - -0.01 at placement
      - +10.0 at global route (margin 10)
      - not read
-     - 0 after 7 passes; see sign-off
-     - see sign-off
+     - 0 after 7 passes; sign-off drc passes
+     - 17,050 (47.2% with the SRAMs)
      - `route 3 <rfe_slice_route_3.rst>`_
    * - t21
      - ``rfe_top``
@@ -406,6 +406,6 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - -1.27 after the tree, -88.8 at global route
      - -14.8 after the tree, -108.0 at global route, -117.7 in flat timing
      - 3,802 at global route
-     - 0 after 21 passes
-     - see sign-off
+     - 0 after 21 passes; drc not run
+     - not read
      - `top placement 4 <rfe_top_placement_4.rst>`_, `top route 3 <rfe_top_route_3.rst>`_
