@@ -80,3 +80,33 @@ The project's own checks on the routed top:
 The tree is where the next run starts: the top's registers spread over
 250 ps of insertion, which also sets the slice boundaries apart, and repair
 after global routing is back in the top's configuration.
+
+Sign-off subset
+---------------
+
+``signoff run --only structure,placement,slack,clocks,electrical,constrained,sdc,exceptions,ir,routing,macros,power,corners``
+ran on the final database. These had ended when the session did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, corners, macros, power
+     - pass
+   * - structure
+     - fail: ``ntf_data[3]``, now constant since the kind bit fix, was not
+       listed; it is listed now with its reason
+   * - slack
+     - setup -247.5 ps at SS (1,934 endpoints, 96.6 ns), ``upd_ready``
+       7.0 ps late at its port, hold -101.9 ps at SS and -103.7 ps at FF
+   * - electrical
+     - 721 to 1,331 pins over the slew limit (worst 935 ps on long-wire
+       repeaters), one pin at 24.2 fF against 23.04 fF
+   * - ir
+     - 2.98% on VDD and 2.75% on VSS against 2.5%, from 4.33% and 4.61% in
+       run t11, as the trial of the wider mesh predicted (3.0%)
+
+The clocks, constrained, sdc, exceptions and routing checks had not ended,
+and DRC, LVS, the bench, coverage, mutants, gate simulation and the rtl and
+equivalence checks were not run on this top.
