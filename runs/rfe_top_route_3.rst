@@ -85,7 +85,7 @@ Sign-off subset
 ---------------
 
 ``signoff run --only structure,placement,slack,clocks,electrical,constrained,sdc,exceptions,ir,routing,macros,power,corners``
-ran on the final database. These had ended when the session did:
+ran on the final database. These checks had ended when the run was stopped:
 
 .. list-table::
    :header-rows: 1
