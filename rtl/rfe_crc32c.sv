@@ -934,23 +934,14 @@ module rfe_crc32c (
     .gclk      (tp_clk)
   );
 
+  // the deferred write-back fields load on every pass, since they are read
+  // only in the cycle after a bubble. a gate of their own on the bubble term
+  // missed setup at its enable
   always_ff @(posedge tp_clk) begin
     t_r_count <= s_count;
     t_r_msplit <= s_msplit;
     t_r_last <= s_last;
     t_r_mend <= s_mend;
-  end
-
-  logic defer_clk;
-
-  rfe_clock_gate u_defer_gate (
-    .clk       (clk),
-    .enable    (fire && wb_bubble),
-    .test_mode (test_mode),
-    .gclk      (defer_clk)
-  );
-
-  always_ff @(posedge defer_clk) begin
     t_defer_k <= 5'(6'd32 - s_count);
     t_defer_fstate <= nx_fstate;
     t_defer_remain <= nx_remain;
