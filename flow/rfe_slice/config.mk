@@ -27,6 +27,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(SLICE_FLOW)/canonicalize.tcl
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
@@ -50,6 +51,9 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.56
+# test_mode and scan_en stay free in the flow's constraints, so that every
+# repair reaches their trees
+export RFE_FREE_TEST_CONTROLS = 1
 # ports are buffered in the hook, once the scan chains reach their ports
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
@@ -68,12 +72,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # delay, so that gated and free registers are balanced: without that, run
 # s10 clocked gated CRC registers 137 ps after their scan neighbours and hold
 # repair stopped 74 ps short. the SRAMs, whose views give large insertion
-# delays, are off the clock net while the tree is built
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk -balance_levels \
+# delays, are off the clock net while the tree is built. the builder takes
+# the gates for macros and grouped them four at a time over up to 168 um
+# (run s11), so their groups are set like the registers' own
+export CTS_ARGS = -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 40 -repair_clock_nets -clk_nets clk -balance_levels \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-# hold inside the slice reads a few ps worse in flat timing at the top
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# margins for the extracted parasitics: run s11 read -4 ps of setup after
+# global routing and -55 ps at sign-off, and 10 ps of hold against -3 ps.
+# hold inside the slice reads a few ps worse again in flat timing at the top
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 25
+# the routed nets of long test control trees and wide selects came out up to
+# 126 ps over the slew limit that placement had met (run s11)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
