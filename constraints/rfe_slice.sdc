@@ -44,11 +44,14 @@ if {!$timing_view} {
 set_load 5 [all_outputs]
 
 # test controls
-if {$mode eq "func"} {
+# the flow leaves both free, because the resizer skips nets under case
+# analysis and their buffer trees kept the slews of placement once routed
+set free_test_controls [expr {[info exists ::env(RFE_FREE_TEST_CONTROLS)] && $::env(RFE_FREE_TEST_CONTROLS) eq "1"}]
+if {$mode eq "func" && !$free_test_controls} {
   # func keeps the clock gates live and the scan muxes on their data inputs
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$mode eq "shift"} {
   # shift forces every clock gate open, and scan_en stays timed so that
   # shift and capture are both checked at the shift clock
   set_case_analysis 1 [get_ports test_mode]

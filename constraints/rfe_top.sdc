@@ -22,10 +22,13 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
-if {$mode eq "func"} {
+# the flow leaves both free, because the resizer skips nets under case
+# analysis and their buffer trees kept the slews of placement once routed
+set free_test_controls [expr {[info exists ::env(RFE_FREE_TEST_CONTROLS)] && $::env(RFE_FREE_TEST_CONTROLS) eq "1"}]
+if {$mode eq "func" && !$free_test_controls} {
   # func holds scan shift and the clock gate test enables off
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-} else {
+} elseif {$mode eq "shift"} {
   # shift holds every scan mux on its scan input and every clock gate open
   set_case_analysis 1 [get_ports {test_mode scan_en}]
 }

@@ -13,15 +13,18 @@ if {[info exists ::env(CLOCK_GATE_GROUP)]} {
   set group_size $::env(CLOCK_GATE_GROUP)
 }
 
-# groups by halving along the longer side at the median
+# groups by halving along the longer side at the median, until each group
+# is small and compact. a leaf of 11 registers spanning 33 um gave 87 ps of
+# clock slew at TT in run s11, against 60 ps
+set ::rfe_gate_span [expr {24 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 proc gate_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $width + $height <= $::rfe_gate_span)} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
@@ -51,12 +54,16 @@ foreach gate $gates {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  if {[llength $sinks] <= $group_size} {
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set groups [gate_groups $sinks $group_size]
+  if {[llength $groups] == 1} {
     continue
   }
 
   set index 0
-  foreach group [gate_groups $sinks $group_size] {
+  foreach group $groups {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     if {$index == 0} {

@@ -77,6 +77,9 @@ export SCAN_EXCLUDE = *u_core_reset* *u_apb_reset*
 # global route overflowed there by 12,626 gcells (run t7); at 0.40 it spread
 # the strip's logic and overflowed by 1,882 (run t11)
 export PLACE_DENSITY = 0.40
+# test_mode and scan_en stay free in the flow's constraints, so that every
+# repair reaches their trees
+export RFE_FREE_TEST_CONTROLS = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export RFE_REPEATER_STEP = 120
 export SPARE_AREA_PCT = 2.5
@@ -90,14 +93,21 @@ export POST_DETAIL_PLACE_TCL = $(RFE_TOP_FLOW)/post_detail_place.tcl
 # root nets, with LVT buffers, since an RVT tree took about 800 ps at SS.
 # the banks and slices are tapped in the hook, and timing is repaired there
 # once the constraints are read again. the builder balances each gate by its
-# own delay and leaf, as in the slice
+# own delay and leaf, as in the slice. it takes the gates for macros, and
+# grouped them four at a time over up to 523 um in run t26, which spread the
+# gated registers' clock by 200 ps, so their groups are set as in the slice
 export PRE_CTS_TCL = $(RFE_TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(RFE_TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets {clk pclk} -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -macro_clustering_size 10 -macro_clustering_max_diameter 40 -repair_clock_nets -clk_nets {clk pclk} -balance_levels \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# hold inside a slice reads a few ps worse in flat timing than in its view
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+# long repeater chains and test control trees came out up to 615 ps over the
+# slew limit once routed (run t26)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
