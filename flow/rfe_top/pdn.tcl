@@ -13,7 +13,7 @@ add_pdn_connect -grid top -layers {M2 M5}
 
 # whole-die straps over the slices and banks
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M5 M6}
 
 # pdngen stacks V6 cuts closer than the V6 spacing rule, so their pitch is set
@@ -21,11 +21,12 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # mesh for the bumps
 # M8 and M9 carry no signals, so they take the widest straps that the grid
-# builder allows, twice as often. against 1.6 um straps every 20 and 25 um
-# the drop at the slices fell from 4.0% to 3.0% in a trial on the floorplan
-# of run t20
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 12.5 -offset 5.0
+# builder allows, nearly edge to edge. in trials on the floorplan of run t20
+# the drop at the slices was 4.0% with 1.6 um straps every 20 and 25 um,
+# 3.0% with 2 um straps every 10 and 12.5 um, and 2.1% with these and M7
+# straps twice as dense
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.25 -offset 3.0
 add_pdn_connect -grid top -layers {M7 M8}
 
 # the default V8 arrays break the wire checks of the GDS, so their pitch is set
