@@ -409,3 +409,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - 0 after 21 passes; drc not run
      - not read
      - `top placement 4 <rfe_top_placement_4.rst>`_, `top route 3 <rfe_top_route_3.rst>`_
+   * - t27
+     - ``rfe_top``
+     - commit e599c8f on the s11 final views: gates grouped like registers, free test controls, repair after global routing; stopped in that repair
+     - -92.6 after the tree, -186.9 in repair at global route
+     - -27.1 after the tree
+     - -52.3 after the tree (13,120 hold buffers)
+     - 3,731 at global route
+     - not run
+     - not read
+     - `top placement 5 <rfe_top_placement_5.rst>`_
