@@ -79,8 +79,9 @@ export CTS_ARGS = -sink_clustering_enable -macro_clustering_size 10 -macro_clust
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # margins for the extracted parasitics: run s11 read -4 ps of setup after
 # global routing and -55 ps at sign-off, and 10 ps of hold against -3 ps.
-# hold inside the slice reads a few ps worse again in flat timing at the top
-export HOLD_SLACK_MARGIN = 20
+# a hold margin of 20 ps put a buffer on nearly every scan hop (21,614 after
+# the tree, 49.4% utilization, run s12b), so it stays a little above 10
+export HOLD_SLACK_MARGIN = 13
 export SETUP_SLACK_MARGIN = 25
 # the routed nets of long test control trees and wide selects came out up to
 # 126 ps over the slew limit that placement had met (run s11)
