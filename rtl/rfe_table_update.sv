@@ -318,13 +318,15 @@ module rfe_table_update (
     end
   end
 
-  // the target is only compared in FENCE, which is entered through the
-  // write that loads it, so it needs no reset
+  // the target loads in every cycle of a fencing write, and the last load
+  // is the granted one that enters FENCE. its gate is opened from registers
+  // alone, because the grant returns late from the allocators along the
+  // strip. the target is only compared in FENCE, so it needs no reset.
   logic target_gclk;
 
   rfe_clock_gate u_target_gate (
     .clk       (clk),
-    .enable    (state == WRITE && job_fence && wr_grant[job_index[1:0]] && wr_valid[job_index[1:0]]),
+    .enable    (state == WRITE && job_fence),
     .test_mode (test_mode),
     .gclk      (target_gclk)
   );

@@ -415,16 +415,18 @@ module rfe_write_port (
   end
 
   // W skid at the south edge. wready and awready arrive late, so they reach
-  // only the clock gate enables and valid flops here and never select data.
+  // only the load enables of the output and valid flops here, never a clock
+  // gate or a data select.
 
   logic [255:0] w_skid_data;
   logic [31:0]  w_skid_strb;
   logic         w_skid_last;
   logic         w_load;
   logic         w_skid_gclk;
-  logic         w_out_gclk;
+  logic         w_out_load;
 
   assign w_load = dma_wready | !dma_wvalid;
+  assign w_out_load = w_load & (w_skid_valid | w_in_valid);
 
   rfe_clock_gate u_w_skid_gate (
     .clk       (clk),
@@ -433,23 +435,18 @@ module rfe_write_port (
     .gclk      (w_skid_gclk)
   );
 
-  rfe_clock_gate u_w_out_gate (
-    .clk       (clk),
-    .enable    (w_load & (w_skid_valid | w_in_valid)),
-    .test_mode (test_mode),
-    .gclk      (w_out_gclk)
-  );
-
   always_ff @(posedge w_skid_gclk) begin
     w_skid_data <= w_in_data;
     w_skid_strb <= w_in_strb;
     w_skid_last <= w_in_last;
   end
 
-  always_ff @(posedge w_out_gclk) begin
-    dma_wdata <= w_skid_valid ? w_skid_data : w_in_data;
-    dma_wstrb <= w_skid_valid ? w_skid_strb : w_in_strb;
-    dma_wlast <= w_skid_valid ? w_skid_last : w_in_last;
+  always_ff @(posedge clk) begin
+    if (w_out_load) begin
+      dma_wdata <= w_skid_valid ? w_skid_data : w_in_data;
+      dma_wstrb <= w_skid_valid ? w_skid_strb : w_in_strb;
+      dma_wlast <= w_skid_valid ? w_skid_last : w_in_last;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -490,7 +487,7 @@ module rfe_write_port (
   logic [7:0]  aw_skid_len;
   logic        aw_load;
   logic        aw_skid_gclk;
-  logic        aw_out_gclk;
+  logic        aw_out_load;
 
   always_comb begin
     gen_offset = gen_ring ? {gen_addr[6:0], 5'd0} : gen_addr[11:0];
@@ -571,6 +568,7 @@ module rfe_write_port (
   // AW skid
 
   assign aw_load = dma_awready | !dma_awvalid;
+  assign aw_out_load = aw_load & (aw_skid_valid | gen_step);
 
   rfe_clock_gate u_aw_skid_gate (
     .clk       (clk),
@@ -579,21 +577,16 @@ module rfe_write_port (
     .gclk      (aw_skid_gclk)
   );
 
-  rfe_clock_gate u_aw_out_gate (
-    .clk       (clk),
-    .enable    (aw_load & (aw_skid_valid | gen_step)),
-    .test_mode (test_mode),
-    .gclk      (aw_out_gclk)
-  );
-
   always_ff @(posedge aw_skid_gclk) begin
     aw_skid_addr <= aw_in_addr;
     aw_skid_len <= gen_beats;
   end
 
-  always_ff @(posedge aw_out_gclk) begin
-    dma_awaddr <= aw_skid_valid ? aw_skid_addr : aw_in_addr;
-    dma_awlen <= aw_skid_valid ? aw_skid_len : gen_beats;
+  always_ff @(posedge clk) begin
+    if (aw_out_load) begin
+      dma_awaddr <= aw_skid_valid ? aw_skid_addr : aw_in_addr;
+      dma_awlen <= aw_skid_valid ? aw_skid_len : gen_beats;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -620,7 +613,6 @@ module rfe_write_port (
   logic        b_wr_ptr;
   logic        b_rd_ptr;
   logic [1:0]  b_count;
-  logic        b_push;
   logic        b_pop;
   logic [2:0]  head_seen;
   logic        head_error;
@@ -628,7 +620,6 @@ module rfe_write_port (
   logic        b_now_error;
   logic [15:0] ring_done;
 
-  assign b_push = dma_bvalid & dma_bready;
   assign comp_head = completion[comp_rd_ptr[CW-1:0]];
   assign b_now_error = b_error[b_rd_ptr];
 
@@ -683,30 +674,59 @@ module rfe_write_port (
     run_done_error <= head_error | (b_pop & b_now_error);
   end
 
-  always_ff @(posedge clk) begin
-    if (b_push) begin
-      b_error[b_wr_ptr] <= dma_bresp != 2'b00;
+  // b channel
+
+  // bvalid arrives late from the port, so each b-channel flop takes one of
+  // two next values formed from registers, reset included, and bvalid only
+  // selects between them. the values are kept as nets, because the mapper
+  // otherwise moved bvalid back into their logic. bready is never high with
+  // two responses held.
+  (* keep *) logic [1:0] b_count_idle;
+  (* keep *) logic [1:0] b_count_valid;
+  (* keep *) logic       b_wr_ptr_idle;
+  (* keep *) logic       b_wr_ptr_valid;
+  (* keep *) logic       bready_idle;
+  (* keep *) logic       bready_valid;
+  (* keep *) logic [1:0] b_slot;
+  logic [1:0]            b_error_valid;
+
+  always_comb begin
+    b_count_idle = '0;
+    b_count_valid = '0;
+    b_wr_ptr_idle = 1'b0;
+    b_wr_ptr_valid = 1'b0;
+    bready_idle = 1'b0;
+    bready_valid = 1'b0;
+    if (rst_n) begin
+      b_count_idle = b_count - {1'b0, b_pop};
+      b_count_valid = b_count + {1'b0, dma_bready} - {1'b0, b_pop};
+      b_wr_ptr_idle = b_wr_ptr;
+      b_wr_ptr_valid = b_wr_ptr ^ dma_bready;
+      bready_idle = port_ready & !((b_count == 2'd2) & !b_pop);
+      bready_valid = bready_idle & !((b_count == 2'd1) & !b_pop & dma_bready);
     end
+    for (int e = 0; e < 2; e++) begin
+      b_slot[e] = dma_bready & (b_wr_ptr == 1'(e));
+      b_error_valid[e] = b_slot[e] ? (dma_bresp != 2'b00) : b_error[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_count <= dma_bvalid ? b_count_valid : b_count_idle;
+    b_wr_ptr <= dma_bvalid ? b_wr_ptr_valid : b_wr_ptr_idle;
+    dma_bready <= dma_bvalid ? bready_valid : bready_idle;
+    b_error <= dma_bvalid ? b_error_valid : b_error;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       comp_wr_ptr <= '0;
       comp_rd_ptr <= '0;
-      b_wr_ptr <= 1'b0;
       b_rd_ptr <= 1'b0;
-      b_count <= '0;
-      dma_bready <= 1'b0;
       head_seen <= '0;
       head_error <= 1'b0;
       ring_done <= '0;
     end else begin
-      logic [1:0] b_next;
-      b_next = b_count + {1'b0, b_push} - {1'b0, b_pop};
-      b_count <= b_next;
-      // bvalid arrives late from the port, so it meets only the last gate.
-      // bready is never high with two responses held.
-      dma_bready <= port_ready & !((b_count == 2'd2) & !b_pop) & !((b_count == 2'd1) & !b_pop & dma_bready & dma_bvalid);
       if (comp_push) begin
         comp_wr_ptr <= comp_wr_ptr + (CW + 1)'(1);
       end
@@ -715,9 +735,6 @@ module rfe_write_port (
       end
       if (comp_pop && comp_head.kind == 2'd1) begin
         ring_done <= (ring_done + {6'd0, comp_head.units}) & ring_mask;
-      end
-      if (b_push) begin
-        b_wr_ptr <= ~b_wr_ptr;
       end
       if (b_pop) begin
         b_rd_ptr <= ~b_rd_ptr;
