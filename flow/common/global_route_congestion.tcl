@@ -15,3 +15,10 @@ proc ::global_route {args} {
 # on M2 and M3 came out several times slower at global route (run s9), so
 # they are kept on the level's upper layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(RFE_CLOCK_LAYERS)
+
+# repair margins
+# the margins serve placement and the tree. the repair after global routing
+# works on routed estimates and keeps none: with 20% it buffered 561 nets,
+# most in the CRC, and took the slice from +21 ps after the tree to -566 ps
+# before timing repair (run s12b)
+unset -nocomplain ::env(SLEW_MARGIN) ::env(CAP_MARGIN)
