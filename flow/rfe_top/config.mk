@@ -85,6 +85,7 @@ export RFE_REPEATER_STEP = 120
 export SPARE_AREA_PCT = 2.5
 export SPARE_DENSE_MASTER = fakeram_256x128
 export SPARE_DENSE_MARGIN = 24
+export PRE_GLOBAL_PLACE_TCL = $(RFE_ROOT)/flow/common/hold_test_controls.tcl
 export POST_GLOBAL_PLACE_TCL = $(RFE_TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(RFE_TOP_FLOW)/post_detail_place.tcl
 
