@@ -1037,8 +1037,12 @@ The write-ready tree
 ``dma<p>_wready`` and ``dma<p>_awready`` arrive 612 ps into the cycle, which
 leaves 301 ps after the uncertainty. Each may drive only the register enables
 of its port's skid stage, through a short buffer tree that sits with those
-registers at the south edge. The kit has no MUX2, so each register's input
-select is an AO22. The split below is an estimate at the slow corner.
+registers at the south edge. These are register enables, never clock gate
+enables, because the balanced tree clocks a gate ahead of its registers by
+its own delay and leaf. The load enable combines the ready with the skid's
+valid flags in one gate ahead of the tree. The kit has no MUX2, so each
+register's input select is an AO22. The split below is an estimate at the
+slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -1047,6 +1051,8 @@ select is an AO22. The split below is an estimate at the slow corner.
      - ps
    * - port buffer and wire to the skid registers
      - 45
+   * - load enable gate
+     - 20
    * - three buffer levels to about 290 register enables
      - 105
    * - AO22 input select
@@ -1058,7 +1064,10 @@ select is an AO22. The split below is an estimate at the slow corner.
    * - clock arrival spread at the skid registers
      - 55
    * - total, against 301
-     - 286
+     - 306
+
+The estimate is 5 ps over, so the skid registers' clock must arrive within
+50 ps of each other rather than 55.
 
 Lookup path
 ~~~~~~~~~~~
