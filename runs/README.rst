@@ -419,3 +419,23 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `top placement 5 <rfe_top_placement_5.rst>`_
+   * - s12
+     - ``rfe_slice``
+     - commit 64349a2 flow with 20 ps of hold margin; stopped in repair after global routing once the cause of the rtl check was known
+     - +25.2 after the tree
+     - 0 after the tree
+     - -62.8 after the tree (566 hold buffers)
+     - 13 at global route
+     - not run
+     - not read
+     - `slice route 4 <rfe_slice_route_4.rst>`_
+   * - s12b
+     - ``rfe_slice``
+     - resynthesized with flop arrays mapped first, hold margin 13 ps; global route repaired twice, with and without slew margins, stopped there
+     - +20.6 after the tree, -606 before and -129.4 in repair at global route
+     - 0 after the tree, -33.6 in repair at global route
+     - -64.2 after the tree (13,702 hold buffers), -299.9 in repair at global route
+     - 20 at global route
+     - not run
+     - not read
+     - `slice route 4 <rfe_slice_route_4.rst>`_
