@@ -432,9 +432,9 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
    * - s12b
      - ``rfe_slice``
      - resynthesized with flop arrays mapped first, hold margin 13 ps; global route repaired twice, with and without slew margins, stopped there
-     - +20.6 after the tree, -606 before and -129.4 in repair at global route
-     - 0 after the tree, -33.6 in repair at global route
-     - -64.2 after the tree (13,702 hold buffers), -299.9 in repair at global route
+     - +20.6 after the tree, -606 before and -129.2 after repair at global route
+     - 0 after the tree, -14.7 after repair at global route
+     - -64.2 after the tree (13,702 hold buffers), -336.3 at global route (6,054 endpoints), repair stopped
      - 20 at global route
      - not run
      - not read

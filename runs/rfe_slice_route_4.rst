@@ -108,16 +108,18 @@ Timing then read far worse than after the tree:
 
    [INFO RSZ-0094] Found 1522 endpoints with setup violations.
           0* | ... | -606.003 |   -88465.8 |   -68428.9 |   1522 | u_crc32c/c_word\[26\]$_DFF_P_/D
-       3480* | ... | -129.408 |   -49664.8 |   -33631.7 |   1522 | u_crc32c/c_end_term\[9\]$_DFF_P_/D
-        150 | ... | -299.876 | -169936.594 | spare_158_flop/SI
+       final | ... | -129.162 |   -40062.9 |   -14683.5 |   1110 | u_crc32c/c_end_term\[9\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 6054 endpoints with hold violations.
+           0 | ... | -336.332 | -183728.844 | spare_158_flop/SI
 
 With placement parasitics the same database meets setup at that endpoint
 by 75 ps, on a path through a buffer tree of 25 to 73 loads per stage
-behind ``u_crc32c/m_full_lane[19]``. A hold miss of 300 ps at a spare
+behind ``u_crc32c/m_full_lane[19]``. A hold miss of 336 ps at a spare
 flop's scan input points at the clock rather than the data: s11 went from
 -18 ps after its tree to +10 ps after global routing, with the same
 clock layers. The cause is not yet found, so s12b was not routed and had no
-sign-off. Its database after the tree is kept for the next run, which
+sign-off; its hold repair was stopped as it was not converging. Its
+database after the tree is kept for the next run, which
 starts by reading the clock arrivals at global routing against those after
 the tree.
 
