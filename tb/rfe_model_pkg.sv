@@ -478,12 +478,14 @@ package rfe_model_pkg;
       return 32 << ring_log2[slice];
     endfunction
 
-    // a ring entry starts on a 32-byte unit and wraps to the ring base
+    // a ring entry starts on a 32-byte unit and wraps to the ring base, and
+    // one of length 0 has no run and reports offset 0
     function int unsigned ring_put(int slice, bytes_t data, rfe_expect expect_entry);
       rfe_effect effect;
       int unsigned offset = ring_wr[slice];
       int unsigned units = (data.size() + 31) / 32;
       int unsigned size = ring_bytes(slice);
+      if (data.size() == 0) return 0;
       for (int i = 0; i < data.size(); i++) begin
         int unsigned place = (offset * 32 + i) % size;
         if (i == 0 || place == 0) begin

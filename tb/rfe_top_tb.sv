@@ -518,7 +518,7 @@ module rfe_top_tb;
   function automatic void receive_notification(bit [127:0] value);
     int s = value[5:4];
     rfe_expect item;
-    if (value[3:0] == KIND_UNTAGGED || value[3:0] == KIND_SPILL)
+    if ((value[3:0] == KIND_UNTAGGED || value[3:0] == KIND_SPILL) && value[102:89] != 0)
       ring_consumed[s] = (value[118:103] + (value[102:89] + 31) / 32) % (1 << model.ring_log2[s]);
     notifications++;
     if (value[3:0] == KIND_TAGGED) tagged_seen[s]++;
@@ -1073,6 +1073,26 @@ module rfe_top_tb;
     return fpdu;
   endfunction
 
+  // writes of 1 to 12 payload bytes, zero-length writes and Sends of up to
+  // 8 bytes, so that every FPDU is 20 to 32 bytes long
+  typedef rfe_fpdu fpdu_list_t[$];
+
+  function automatic fpdu_list_t small_fpdus(rfe_conn item, int count);
+    fpdu_list_t fpdus;
+    while (fpdus.size() < count) begin
+      int unsigned kind = random.range(0, 9);
+      if (kind < 6) begin
+        int pieces = random.range(2, 6);
+        for (int k = 0; k < pieces; k++) fpdus.push_back(write_of(item, random.range(1, 12), k == pieces - 1));
+      end else if (kind < 8) begin
+        fpdus.push_back(send_of(item, random.range(0, 8)));
+      end else begin
+        fpdus.push_back(write_of(item, 0));
+      end
+    end
+    return fpdus;
+  endfunction
+
   // distance in sequence space to the next marker of a stream
   function automatic int unsigned to_marker(rfe_stream stream);
     bit [31:0] distance = {23'h0, stream.phase} - stream.seq;
@@ -1104,9 +1124,12 @@ module rfe_top_tb;
 
   task automatic check_state(int s, int conn, bit error_bit, string what);
     bit [31:0] value;
+    bit known = slice_model[s].contexts[conn].msn_known;
     conn_read(s, conn, 2, value);
     if (value[2] != error_bit || value[1:0] != (error_bit ? value[1:0] : 2'd0))
       fail($sformatf("%s: slice %0d conn %0d state %h, expected error %0d", what, s, conn, value[3:0], error_bit));
+    if (value[3] != known)
+      fail($sformatf("%s: slice %0d conn %0d state %h, expected MSN known %0d", what, s, conn, value[3:0], known));
   endtask
 
   // the last-marker register holds the last checked pointer, and its
@@ -1730,6 +1753,47 @@ module rfe_top_tb;
     wait_upd();
     queue_segment(whole_segment(inv_sender, fpdus));
     drain(10000);
+
+    // a spilled header is not parsed, so no slice has a lookup outstanding
+    // here and the fence must not wait for the B responses of the ring runs
+    step("upd invalidation while only ring runs wait for B, behind headers cut by their segments' end");
+    for (int s = 0; s < 4; s++) b_hold[s] = 1;
+    for (int s = 0; s < 4; s++) begin
+      fpdus.delete();
+      fpdus.push_back(send_of(writers[s], 100));
+      fpdus.push_back(send_of(writers[s], 60));
+      fpdus.push_back(write_sized(writers[s], 300));
+      foreach (fpdus[i]) writers[s].stream.add(fpdus[i]);
+      queue_segment(writers[s].stream.cut(writers[s].stream.fpdu_ends[1] + 10 + s));
+    end
+    for (int s = 0; s < 4; s++) wait_sent(s);
+    clocks(400);
+    invalidate_entry(600);
+    begin
+      int waited = 0;
+      while ((upd_queue.size() > 0 || upd_valid || inval_index >= 0) && waited < 1000) begin
+        clocks(1);
+        waited++;
+      end
+      if (inval_index >= 0 || upd_valid)
+        fail($sformatf("an upd invalidation waited %0d cycles for ring runs held without B", waited));
+    end
+    for (int s = 0; s < 4; s++) b_hold[s] = 0;
+    for (int s = 0; s < 4; s++) queue_segment(writers[s].stream.cut_all());
+    drain(10000);
+
+    // the slices share bank 0, so the headers of the short writes wait for
+    // their lookups while the next segment's first rows arrive behind them
+    step("all four slices in bank 0 at once, segments of a long write and short ones");
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < 10; i++) begin
+        fpdus.delete();
+        fpdus.push_back(write_sized(writers[s], 4 * random.range(24, 100)));
+        repeat (random.range(3, 6)) fpdus.push_back(write_sized(writers[s], 64));
+        queue_segment(whole_segment(writers[s], fpdus));
+      end
+    end
+    drain(20000);
     compare_images();
     check_sticky();
   endtask
@@ -2046,6 +2110,8 @@ module rfe_top_tb;
   task automatic test_drops();
     rfe_conn failing[4];
     rfe_conn good;
+    rfe_conn late_failing[4];
+    rfe_conn beside[4];
     rfe_fpdu fpdus[$];
 
     bring_up();
@@ -2123,6 +2189,48 @@ module rfe_top_tb;
       queue_segment(whole_segment(item, fpdus));
     end
     drain(20000);
+
+    // two connections on each slice, so that both stay in the context cache
+    step("an MSN error in the segment after the one that set the expected MSN, on every slice");
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 2; k++) begin
+        rfe_conn item = open_conn(s, 90 + k, 1, 1);
+        give_region(item, 340 + 2 * s + k, 64'h0000_0310_0000_0000 + 64'h0010_0000 * (2 * s + k) +
+                    64'(random.range(0, 4000)), 32'h0008_0000, 1'b1);
+        configure_conn(item);
+        if (k == 0) late_failing[s] = item;
+        else beside[s] = item;
+      end
+    end
+    wait_upd();
+    for (int s = 0; s < 4; s++) begin
+      fpdus.delete();
+      fpdus.push_back(send_of(late_failing[s], 64));
+      fpdus.push_back(write_sized(late_failing[s], 128));
+      queue_segment(whole_segment(late_failing[s], fpdus));
+      fpdus.delete();
+      fpdus.push_back(write_sized(late_failing[s], 96));
+      late_failing[s].stream.next_msn += 2;
+      fpdus.push_back(send_of(late_failing[s], 64));
+      queue_segment(whole_segment(late_failing[s], fpdus));
+      neighbor_traffic(beside[s]);
+    end
+    drain(20000);
+    for (int s = 0; s < 4; s++) begin
+      check_state(s, late_failing[s].stream.conn, 1, "after an MSN error in a later segment");
+      check_state(s, beside[s].stream.conn, 0, "beside a connection in error");
+    end
+
+    step("a good connection beside one that stays in error, on every slice");
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        fpdus.delete();
+        fpdus.push_back(send_of(late_failing[s], 80));
+        queue_segment(whole_segment(late_failing[s], fpdus));
+        neighbor_traffic(beside[s]);
+      end
+    end
+    drain(20000);
     compare_images();
     check_sticky();
   endtask
@@ -2133,6 +2241,7 @@ module rfe_top_tb;
     rfe_conn high;
     rfe_conn sender;
     rfe_conn ending;
+    rfe_conn small_conn[4];
     rfe_fpdu fpdus[$];
     entry_t entry;
 
@@ -2203,6 +2312,21 @@ module rfe_top_tb;
     end
     queue_segment(whole_segment(ending, fpdus));
     drain(10000);
+
+    // several headers share each 32-byte row here, so that headers wait for
+    // their rows while the next rows are written
+    step("segments of FPDUs of 20 to 32 bytes on every slice");
+    for (int s = 0; s < 4; s++) begin
+      small_conn[s] = open_conn(s, 83, s != 1, 1);
+      give_region(small_conn[s], 96 + 4 * s, 64'h0000_0860_0000_0000 + 64'h0010_0000 * s + 64'(random.range(0, 4000)),
+                  32'h0004_0000, 1'b1);
+      configure_conn(small_conn[s]);
+    end
+    wait_upd();
+    for (int s = 0; s < 4; s++) begin
+      repeat (2) queue_segment(whole_segment(small_conn[s], small_fpdus(small_conn[s], 48)));
+    end
+    drain(20000);
     compare_images();
     check_sticky();
   endtask
