@@ -114,14 +114,31 @@ Timing then read far worse than after the tree:
 
 With placement parasitics the same database meets setup at that endpoint
 by 75 ps, on a path through a buffer tree of 25 to 73 loads per stage
-behind ``u_crc32c/m_full_lane[19]``. A hold miss of 336 ps at a spare
-flop's scan input points at the clock rather than the data: s11 went from
--18 ps after its tree to +10 ps after global routing, with the same
-clock layers. The cause is not yet found, so s12b was not routed and had no
-sign-off; its hold repair was stopped as it was not converging. Its
+behind ``u_crc32c/m_full_lane[19]``. A timing session on s12b's tree database, global routed
+as the flow does (this session's figures differ a little from the flow's),
+showed where the time went:
+
+::
+
+   clkbuf_leaf_172_clk_regs/Y (BUFx12_ASAP7_75t_L)   fanout 5, 38.9 fF, delay 346.2 ps
+   spare_158_flop/CLK                                 slew 332.6 ps, wire 109.0 ps
+   u_crc32c/place11502/Y (BUFx2_ASAP7_75t_L)          fanout 1, 65.9 fF, slew 304.4 ps
+   u_crc32c/_33905_/Y (AO32x1_ASAP7_75t_R)            delay 535.8 ps
+   ...                                                setup slack -1044.2 ps, hold -366.0 ps
+
+Single loads with 66 fF and a five-load clock leaf of 39 fF are wires of
+hundreds of micrometres, so global routing detoured these nets, clock nets
+among them. Against s11, the global router saw 5% fewer M3 resources, 2.5%
+fewer on M4 and 7% fewer on M5, and routed 16% more wire (1,187,090 um
+against 1,024,809 um), with M3 demand up 19% and M5 demand up from 48,232 to
+115,589. The one change that takes routing resources from M3 to M5 is the
+slice's M5 straps every 2.7 um (commit b612949), which doubled the stacked
+vias from the M2 rails to M5 as well as the straps, and the clock is held to
+M4 and M5. That points at the denser straps, but no run has yet set the
+two pitches side by side, so s12b was not routed and had no sign-off; its hold repair was stopped as it was not converging. Its
 database after the tree is kept for the next run, which
-starts by reading the clock arrivals at global routing against those after
-the tree.
+starts by routing it globally with the straps of s11 and reading the same
+nets.
 
 Not done in this run: detailed routing, the final views, sign-off (so the
 rtl check, the 2.7 um straps and the slew fixes are not yet seen on a

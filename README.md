@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s11 is routed to GDS and had a whole sign-off run (runs/rfe_slice_signoff_2.rst): it passes DRC, LVS, equivalence, crossings, the bench in gate simulation, coverage, mutants, the grid and routing, and misses setup by 55 ps, hold by 3 ps, clock and signal slew, IR drop and the match of its netlist to the RTL, each listed in signoff/pending. The causes of those misses were found on s11's own database: the CRC's defer gate, test control trees that the flow's repair never reached, spread clock gate groups, and synthesis widening a flop array so that the rtl check paired the wrong entries (runs/rfe_slice_route_4.rst). Their fixes are committed, but the slice rebuilt with them (run s12b) reads -129 ps of setup and -336 ps of hold at global routing, against -4 and +10 ps for s11, for a cause not yet found that points at the clock estimates, so it was not routed. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t27 balanced its tree on average and showed that every setup miss left starts at a write port's AXI handshake or ends at a clock gate (runs/rfe_top_placement_5.rst), which commit 1cdb62f addresses in the RTL, and a denser top grid and bank placement regions followed. No B0 layout exists yet: the slice's B0 change was applied to the routed slice of s11, and its detailed route did not finish.
+Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s11 is routed to GDS and had a whole sign-off run (runs/rfe_slice_signoff_2.rst): it passes DRC, LVS, equivalence, crossings, the bench in gate simulation, coverage, mutants, the grid and routing, and misses setup by 55 ps, hold by 3 ps, clock and signal slew, IR drop and the match of its netlist to the RTL, each listed in signoff/pending. The causes of those misses were found on s11's own database: the CRC's defer gate, test control trees that the flow's repair never reached, spread clock gate groups, and synthesis widening a flop array so that the rtl check paired the wrong entries (runs/rfe_slice_route_4.rst). Their fixes are committed, but the slice rebuilt with them (run s12b) reads -129 ps of setup and -336 ps of hold at global routing, against -4 and +10 ps for s11, with detoured nets and clock leaves that point at the denser M5 straps taking routing resources, not yet confirmed by a run, so it was not routed. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t27 balanced its tree on average and showed that every setup miss left starts at a write port's AXI handshake or ends at a clock gate (runs/rfe_top_placement_5.rst), which commit 1cdb62f addresses in the RTL, and a denser top grid and bank placement regions followed. No B0 layout exists yet: the slice's B0 change was applied to the routed slice of s11, and its detailed route did not finish.
 
 ## Targets
 
