@@ -1246,6 +1246,47 @@ module rfe_top_tb;
     end
   endfunction
 
+  // one-beat segments that end a spilled FPDU and start the next one, which
+  // is either a zero-length write that ends in the same beat or an FPDU that
+  // the beat's end cuts
+  function automatic void tail_cut_traffic(rfe_conn item);
+    for (int k = 0; k < 6; k++) begin
+      rfe_fpdu fpdus[$];
+      int unsigned tail = 1 + 3 * (k % 3);
+      fpdus.push_back(write_sized(item, 96 + 4 * random.range(0, 40)));
+      fpdus.push_back((k < 3) ? write_of(item, 0) : write_sized(item, 200));
+      fpdus.push_back(write_sized(item, 64 * random.range(1, 4)));
+      fpdus.push_back(send_of(item, random.range(50, 400)));
+      foreach (fpdus[i]) item.stream.add(fpdus[i]);
+      queue_segment(item.stream.cut(item.stream.fpdu_ends[0] - tail));
+      queue_segment(item.stream.cut((k < 3) ? item.stream.fpdu_ends[1] : 32));
+      queue_segment(item.stream.cut_all());
+    end
+  endfunction
+
+  // a segment of nothing but the marker that stands before the next FPDU's
+  // ULPDU_Length, parsed right after a Send of another connection whose
+  // expected MSN differs; the FPDU follows in the next segment
+  function automatic void marker_only_traffic(rfe_conn item, rfe_conn other);
+    rfe_fpdu fpdus[$];
+    while (to_marker(item.stream) < 128) begin
+      fpdus.delete();
+      fpdus.push_back(write_sized(item, 128));
+      queue_segment(whole_segment(item, fpdus));
+    end
+    fpdus.delete();
+    fpdus.push_back(send_of(item, 40));
+    fpdus.push_back(write_sized(item, to_marker(item.stream) - 64));
+    queue_segment(whole_segment(item, fpdus));
+    fpdus.delete();
+    other.stream.next_msn += 1000;
+    fpdus.push_back(send_of(other, 40));
+    queue_segment(whole_segment(other, fpdus));
+    item.stream.add(send_of(item, 60));
+    queue_segment(item.stream.cut(4));
+    queue_segment(item.stream.cut_all());
+  endfunction
+
   function automatic void long_traffic(rfe_conn item);
     rfe_fpdu fpdus[$];
     fpdus.push_back(write_sized(item, 4000));
@@ -1275,6 +1316,9 @@ module rfe_top_tb;
     rfe_conn split_more[2];
     rfe_conn long_more;
     rfe_conn header_cut[4];
+    rfe_conn tail_cut[4];
+    rfe_conn marker_only[4];
+    rfe_conn marker_other[4];
     rfe_fpdu fpdus[$];
     rfe_segment segment;
     int wrong_before;
@@ -1301,6 +1345,9 @@ module rfe_top_tb;
     split_more[1] = open_conn(0, 19, 1, 1);
     long_more = open_conn(0, 20, 1, 1);
     for (int s = 0; s < 4; s++) header_cut[s] = open_conn(s, 21, 1, 1);
+    for (int s = 0; s < 4; s++) tail_cut[s] = open_conn(s, 22, 1, 1);
+    for (int s = 0; s < 4; s++) marker_only[s] = open_conn(s, 23, 1, 1);
+    for (int s = 0; s < 4; s++) marker_other[s] = open_conn(s, 24, 1, 1);
     neighbor = '{aligned, crc_off, conn_a, long_conn};
     step("markers on the FPDUs' 4-byte grid, except on the skewed connections");
     for (int s = 0; s < 4; s++) begin
@@ -1387,6 +1434,12 @@ module rfe_top_tb;
 
     step("segments that end inside an FPDU's header");
     foreach (header_cut[s]) header_cut_traffic(header_cut[s]);
+
+    step("a segment of only the marker before an FPDU, behind a Send of another connection");
+    foreach (marker_only[s]) marker_only_traffic(marker_only[s], marker_other[s]);
+
+    step("one-beat segments that end a spilled FPDU and start another");
+    foreach (tail_cut[s]) tail_cut_traffic(tail_cut[s]);
 
     step("CRC off: the CRC field is zero and ignored");
     fpdus.delete();
@@ -1957,8 +2010,20 @@ module rfe_top_tb;
     check_sticky();
   endtask
 
+  // one write of 72 bytes and then 64-byte ones, so that each payload after
+  // the first spans three staging rows, and a closing write of 88 bytes, so
+  // that the segment fills whole beats
+  function automatic rfe_segment row_spanning_segment(rfe_conn item, int count, bit close);
+    rfe_fpdu fpdus[$];
+    fpdus.push_back(write_sized(item, 72, 0));
+    repeat (count) fpdus.push_back(write_sized(item, 64, 0));
+    fpdus.push_back(write_sized(item, 88, close));
+    return whole_segment(item, fpdus);
+  endfunction
+
   // alternating short and long segments, and short messages
   task automatic test_mixed();
+    rfe_conn turns[4][2];
     int first_cycle[4];
     int last_cycle[4];
     int beats[4];
@@ -2039,6 +2104,38 @@ module rfe_top_tb;
           span = sent[s][$].last_cycle - sent[s][0].first_cycle + 1;
       end
       $display("FIGURE short_write_beats_per_cycle %0.4f", real'(total) / real'(span) / 4.0);
+    end
+
+    // two connections without markers on each slice take turns, each with
+    // one long RDMA Write, so every segment hits the cache and fills whole
+    // beats, and no cycle may be lost between segments
+    step("long writes whose payloads span three staging rows, two connections taking turns");
+    for (int s = 0; s < 4; s++) begin
+      for (int c = 0; c < 2; c++) begin
+        rfe_conn item = open_conn(s, 120 + c, 0, 1);
+        give_region(item, 400 + 2 * s + c, 64'h0000_0330_0000_0000 + 64'h0010_0000 * (2 * s + c) +
+                    64'(random.range(0, 4000)), 32'h0008_0000, 1'b1);
+        configure_conn(item);
+        turns[s][c] = item;
+      end
+    end
+    wait_upd();
+    for (int s = 0; s < 4; s++) begin
+      foreach (turns[s][c]) queue_segment(row_spanning_segment(turns[s][c], 8, 1));
+    end
+    drain(10000);
+    for (int s = 0; s < 4; s++) sent[s].delete();
+    for (int i = 0; i < 8; i++) begin
+      for (int s = 0; s < 4; s++) queue_segment(row_spanning_segment(turns[s][i % 2], 120, i >= 6));
+    end
+    drain(20000);
+    for (int s = 0; s < 4; s++) begin
+      int slice_beats = 0;
+      foreach (sent[s][i]) slice_beats += sent[s][i].beats;
+      if (sent[s][$].last_cycle - sent[s][0].first_cycle + 1 != slice_beats)
+        fail($sformatf("slice %0d lost %0d cycles between segments that hit the cache", s,
+                       sent[s][$].last_cycle - sent[s][0].first_cycle + 1 - slice_beats));
+      sent[s].delete();
     end
     compare_images();
     check_sticky();
@@ -2240,6 +2337,7 @@ module rfe_top_tb;
   task automatic test_tags();
     rfe_conn high;
     rfe_conn sender;
+    rfe_conn senders[2];
     rfe_conn ending;
     rfe_conn small_conn[4];
     rfe_fpdu fpdus[$];
@@ -2256,6 +2354,13 @@ module rfe_top_tb;
     entry = '{valid: 1, key: 8'hC3, pd: sender.pd, rights: 4'b0011, zero_based: 1, length: 32'h1000,
               base: 64'h0000_0840_0000_0000};
     write_entry(93, entry);
+    senders[0] = sender;
+    senders[1] = open_conn(1, 84, 1, 1);
+    give_region(senders[1], 92, 64'h0000_0870_0000_0000 + 64'(random.range(0, 4000)), 32'h0004_0000, 1'b1);
+    configure_conn(senders[1]);
+    entry = '{valid: 1, key: 8'h3C, pd: senders[1].pd, rights: 4'b0011, zero_based: 1, length: 32'h1000,
+              base: 64'h0000_0880_0000_0000};
+    write_entry(91, entry);
     wait_upd();
 
     step("tagged offsets above 4 GB");
@@ -2264,13 +2369,17 @@ module rfe_top_tb;
     queue_segment(whole_segment(high, fpdus));
     drain(10000);
 
-    step("Send with Invalidate behind tagged writes of its own segment");
-    fpdus.delete();
-    repeat (5) fpdus.push_back(write_sized(sender, 96));
-    fpdus.push_back(send_of(sender, 64, 1, 4));
-    fpdus[5].inv_stag = {14'h0, 10'd93, 8'hC3};
-    fpdus.push_back(write_sized(sender, 96));
-    queue_segment(whole_segment(sender, fpdus));
+    // slice 1 then carries the short FPDUs below, so its parser must take
+    // headers again once its invalidation is sent
+    step("Send with Invalidate behind tagged writes of its own segment, on slices 2 and 1");
+    foreach (senders[k]) begin
+      fpdus.delete();
+      repeat (5) fpdus.push_back(write_sized(senders[k], 96));
+      fpdus.push_back(send_of(senders[k], 64, 1, 4));
+      fpdus[5].inv_stag = (k == 0) ? {14'h0, 10'd93, 8'hC3} : {14'h0, 10'd91, 8'h3C};
+      fpdus.push_back(write_sized(senders[k], 96));
+      queue_segment(whole_segment(senders[k], fpdus));
+    end
     drain(10000);
 
     // the last data of a message ends at the region's end and a zero-length
