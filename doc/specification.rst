@@ -932,8 +932,12 @@ staging pair hold the context cache, parser and lookup logic.
      - 354
 
 Signals use M2 to M5. The grid has M1 and M2 rails on a 0.54 um pitch and M5
-straps on a 5.4 um pitch, which are the slice's supply pins. The SRAMs' M4
-rails take V4 from the straps that cross them.
+straps on a 2.7 um pitch, which are the slice's supply pins. The SRAMs' M4
+rails take V4 from the straps that cross them. Most of the slice's drop lies
+along the thin rails between straps, so the straps stand twice as close as
+the top's. They take 7% of M5 and 5% of M3 from global routing, which left
+the slice without overflow and with 2% more wire than straps at 5.4 um
+(runs s13 and s13b).
 
 Top
 ~~~
@@ -943,7 +947,8 @@ The top was planned at about 2,900 um2 of cells after growth, and placed at
 four table banks. The banks stand upright (R0, pins facing west) on the south
 core edge, each under its slice at 30% of the slice's width, with its check
 logic and host address adder to the west and its write port and skid stage
-to the east. The crossbar runs along the rows above the banks. The APB
+to the east. Each bank's own cells are fenced in a column beside its pin
+edge, as tall as the SRAM and sized for them at 30% density (7.45 um). The crossbar runs along the rows above the banks. The APB
 bridge, registers, update logic and notification output sit at the west end
 by the west pins. Each slice's event queue and its completion handshake sit
 beside that slice's write port, so that no signal crosses the strip and comes
@@ -984,9 +989,9 @@ south edge, and ``apb_*``, ``upd_*``, ``ntf_*``, the scan ports,
 south edges.
 
 Top signals use M2 to M7, and only M6 and M7 over the slices. The top's grid
-has M1 and M2 rails and M5 straps in the strip, M6 straps on a 5.4 um pitch
-and M7 straps on a 10.8 um pitch over the whole die, and an M8 and M9 mesh on
-20 and 25 um pitches whose M9 straps are the supply pins. The slices' M5 pins
+has M1 and M2 rails and M5 straps in the strip, M6 and M7 straps on a 5.4 um
+pitch over the whole die, and an M8 and M9 mesh of 2 um straps on 6.0 and
+6.25 um pitches whose M9 straps are the supply pins. The slices' M5 pins
 take V5 from the M6 straps, and the banks' M4 rails take V4 from the strip's
 M5 straps.
 
