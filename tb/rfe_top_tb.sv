@@ -2170,24 +2170,26 @@ module rfe_top_tb;
         fail($sformatf("the writes of conn %0d stop below %h", wide[k].stream.conn, boundary[k]));
     end
 
-    step("error responses on a host write port give status 6");
-    b_fail[0] = 1;
-    fpdus.delete();
-    fpdus.push_back(write_sized(conns[0][0], 600));
-    queue_segment(whole_segment(conns[0][0], fpdus));
-    model.expected[0][$].data[0][21:19] = 3'd6;
-    drain(10000);
-    fpdus.delete();
-    fpdus.push_back(send_of(conns[0][0], 300));
-    queue_segment(whole_segment(conns[0][0], fpdus));
-    model.expected[0][$].data[0][21:19] = 3'd6;
-    drain(10000);
-    b_fail[0] = 0;
-    fpdus.delete();
-    fpdus.push_back(write_sized(conns[0][0], 200));
-    fpdus.push_back(send_of(conns[0][0], 100));
-    queue_segment(whole_segment(conns[0][0], fpdus));
-    drain(10000);
+    step("error responses on host write ports 0 and 2 give status 6");
+    for (int p = 0; p < 4; p += 2) begin
+      b_fail[p] = 1;
+      fpdus.delete();
+      fpdus.push_back(write_sized(conns[p][0], 600));
+      queue_segment(whole_segment(conns[p][0], fpdus));
+      model.expected[p][$].data[0][21:19] = 3'd6;
+      drain(10000);
+      fpdus.delete();
+      fpdus.push_back(send_of(conns[p][0], 300));
+      queue_segment(whole_segment(conns[p][0], fpdus));
+      model.expected[p][$].data[0][21:19] = 3'd6;
+      drain(10000);
+      b_fail[p] = 0;
+      fpdus.delete();
+      fpdus.push_back(write_sized(conns[p][0], 200));
+      fpdus.push_back(send_of(conns[p][0], 100));
+      queue_segment(whole_segment(conns[p][0], fpdus));
+      drain(10000);
+    end
 
     step("Sends of several FPDUs");
     for (int i = 0; i < 4; i++) begin
