@@ -17,6 +17,11 @@ figure = "die_area_um2"
 min = 310468.8
 max = 310470.8
 
+# ingress rate behind a one-beat segment, from the bench run framing
+[[goal]]
+figure = "bench_segment_after_short_beats_per_cycle"
+min = 1.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfe_top.sdc"]

@@ -1246,12 +1246,17 @@ module rfe_top_tb;
     end
   endfunction
 
+  // segments right behind a one-beat segment
+  rfe_segment after_short[$];
+
   // one-beat segments that end a spilled FPDU and start the next one, which
   // is either a zero-length write that ends in the same beat or an FPDU that
   // the beat's end cuts
   function automatic void tail_cut_traffic(rfe_conn item);
     for (int k = 0; k < 6; k++) begin
       rfe_fpdu fpdus[$];
+      rfe_segment short_segment;
+      rfe_segment next_segment;
       int unsigned tail = 1 + 3 * (k % 3);
       fpdus.push_back(write_sized(item, 96 + 4 * random.range(0, 40)));
       fpdus.push_back((k < 3) ? write_of(item, 0) : write_sized(item, 200));
@@ -1259,8 +1264,13 @@ module rfe_top_tb;
       fpdus.push_back(send_of(item, random.range(50, 400)));
       foreach (fpdus[i]) item.stream.add(fpdus[i]);
       queue_segment(item.stream.cut(item.stream.fpdu_ends[0] - tail));
-      queue_segment(item.stream.cut((k < 3) ? item.stream.fpdu_ends[1] : 32));
-      queue_segment(item.stream.cut_all());
+      short_segment = item.stream.cut((k < 3) ? item.stream.fpdu_ends[1] : 32);
+      queue_segment(short_segment);
+      next_segment = item.stream.cut_all();
+      queue_segment(next_segment);
+
+      // two FPDU ends in the one beat
+      if (k < 3 && short_segment.data.size() <= 32) after_short.push_back(next_segment);
     end
   endfunction
 
@@ -1538,6 +1548,19 @@ module rfe_top_tb;
       if (zero == 0 || ahead == 0 || straddle == 0 || aligned.stream.markers_in_fpdu[0] == 0 ||
           aligned.stream.markers_in_fpdu[1] == 0 || aligned.stream.markers_in_fpdu[2] == 0)
         fail("the framing stimulus missed a marker case");
+    end
+
+    // the segment behind a one-beat segment with two FPDU ends is reported
+    // as a figure that sign-off holds to one beat per cycle, so that cycles
+    // lost inside it do not stop the run
+    begin
+      real lowest = 1.0e9;
+      foreach (after_short[i]) begin
+        real rate = beats_per_cycle(after_short[i]);
+        if (rate < lowest) lowest = rate;
+      end
+      if (after_short.size() == 0) fail("no one-beat segment held two FPDU ends");
+      else $display("FIGURE segment_after_short_beats_per_cycle %0.4f", lowest);
     end
   endtask
 
