@@ -16,8 +16,15 @@ set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set fence_density 0.30
 set fence_min_width [expr {round(5.0 * $dbu)}]
 
+# the E2 registers and their gates stay out of the fence, because the
+# crossbar's grant reaches them in the same cycle from all four slices. in
+# the fence they drew the grant logic's long wire twice (-249 ps placed, run
+# t28)
 set members [dict create]
 foreach inst [$block getInsts] {
+  if {[regexp {^u_bank\d\.(e2(_|\\?\[)|u_e2_gate\.|u_row_gate\.)} [$inst getName]]} {
+    continue
+  }
   if {[regexp {^u_bank(\d)\.} [$inst getName] -> index] && [[$inst getMaster] getType] eq "CORE"} {
     dict lappend members $index $inst
   }
