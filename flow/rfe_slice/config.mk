@@ -107,4 +107,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/../common/global_route_congestion.tc
 # stays in the global route stage
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
+# hold misses that the repair leaves are mended on the routed database, with
+# the margin that flat timing across the hierarchy takes from a block's hold
+export POST_DETAIL_ROUTE_TCL = $(RFE_ROOT)/flow/common/eco_hold.tcl
+export RFE_ECO_SDC = $(SDC_FILE)
+export RFE_ECO_HOLD_MARGIN = 6
+export RFE_ECO_BUFFER_DELAY = 11
 export SKIP_REPORT_METRICS = 1

@@ -122,6 +122,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(RFE_ROOT)/flow/common/global_route_congestion.tc
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
+# hold misses that the repair leaves are mended on the routed database
+export POST_DETAIL_ROUTE_TCL = $(RFE_ROOT)/flow/common/eco_hold.tcl
+export RFE_ECO_SDC = $(SDC_FILE)
+export RFE_ECO_HOLD_MARGIN = 2
+export RFE_ECO_BUFFER_DELAY = 11
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(RFE_TOP_FLOW)/pre_final_report.tcl

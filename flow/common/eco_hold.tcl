@@ -1,0 +1,95 @@
+# hold repair on the routed database
+# the resizer's own hold repair visits each endpoint once a pass and stops
+# with scan inputs tens of picoseconds short, where a gated launch leaf and a
+# late free leaf meet (runs s12b and s13). this round puts a chain of delay
+# buffers in front of each load pin that still misses with the routed
+# parasitics, legalizes only the new cells and routes them
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_cell BUFx2_ASAP7_75t_R
+set eco_dir $::env(RESULTS_DIR)/eco_hold
+file mkdir $eco_dir
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+# misses
+# they are found in a session of their own, because the extracted parasitics
+# held through the detailed route below took the slice past 48 GB (run s13)
+exec openroad -no_init -no_splash -exit -threads [cpu_count] \
+  [file join [file dirname [info script]] eco_hold_find.tcl] >@ stdout 2>@ stderr
+source $eco_dir/misses.tcl
+
+# chains
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(RFE_CLOCK_LAYERS)
+global_route -start_incremental
+set index 0
+set changed_nets {}
+foreach miss $::rfe_eco_misses {
+  lassign $miss pin_name count
+  set pin [get_pins $pin_name]
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend changed_nets [[$iterm getNet] getName]
+  # beside the load pin, or beside the driver where the load is an SRAM,
+  # whose pins lie inside it
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [[[[$iterm getNet] getFirstOutput] getInst] getBBox]
+  } else {
+    set box [$iterm getBBox]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  for {set link 0} {$link < $count} {incr link} {
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list $x $y] -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+}
+puts "eco_hold: $index buffers inserted on [llength $::rfe_eco_misses] load pins"
+
+# legalize the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# route the nets that changed
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion
+
+# the detailed router can stop on a pin that the round did not touch
+# (DRT-1231, run s13), and that net is then routed again too
+set rounds 0
+while {[catch {detailed_route {*}$::all_args} message]} {
+  incr rounds
+  if {$rounds > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "eco_hold: detailed routing failed: $message"
+  }
+  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  if {$iterm eq "NULL"} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  }
+  set net [$iterm getNet]
+  puts "eco_hold: $pin_name has no access point, so [$net getName] is routed again"
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -allow_congestion
+}
