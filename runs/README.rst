@@ -439,3 +439,33 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `slice route 4 <rfe_slice_route_4.rst>`_
+   * - s13
+     - ``rfe_slice``
+     - synthesis of 9fb2562 on a new machine, M5 straps at 2.7 um, to GDS with the hold round on the routed slice
+     - +25.4 after the tree, -17.0 after repair at global route, -92.0 routed (extracted)
+     - -6.6 routed (extracted)
+     - -57.7 after the tree (8,409 buffers), +13.0 at global route (margin 13), -1.8 routed with 6 ps of margin
+     - 0 at global route
+     - 0 after the detailed route
+     - see route 5
+     - `slice route 5 <rfe_slice_route_5.rst>`_
+   * - s13b
+     - ``rfe_slice``
+     - as s13 with M5 straps at 5.4 um, stopped after repair at global route
+     - +25.0 after the tree, -100.1 after repair at global route
+     - -4.0 at global route
+     - -64.3 after the tree (13,728 buffers)
+     - 0 at global route
+     - not run
+     - not read
+     - `slice route 5 <rfe_slice_route_5.rst>`_
+   * - t28
+     - ``rfe_top``
+     - commit 685b514 on the s13 placed and tree views, bank fences, stopped in the tree's hold repair
+     - -128.6 after the tree (E2 outside the fences)
+     - -35.0 after the tree
+     - -199.6 after the tree, 21,404 buffers (RSZ-0060)
+     - not reached
+     - not run
+     - not read
+     - `top placement 6 <rfe_top_placement_6.rst>`_

@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s11 is routed to GDS and had a whole sign-off run (runs/rfe_slice_signoff_2.rst): it passes DRC, LVS, equivalence, crossings, the bench in gate simulation, coverage, mutants, the grid and routing, and misses setup by 55 ps, hold by 3 ps, clock and signal slew, IR drop and the match of its netlist to the RTL, each listed in signoff/pending. The causes of those misses were found on s11's own database: the CRC's defer gate, test control trees that the flow's repair never reached, spread clock gate groups, and synthesis widening a flop array so that the rtl check paired the wrong entries (runs/rfe_slice_route_4.rst). Their fixes are committed, but the slice rebuilt with them (run s12b) reads -129 ps of setup and -336 ps of hold at global routing, against -4 and +10 ps for s11, with detoured nets and clock leaves that point at the denser M5 straps taking routing resources, not yet confirmed by a run, so it was not routed. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t27 balanced its tree on average and showed that every setup miss left starts at a write port's AXI handshake or ends at a clock gate (runs/rfe_top_placement_5.rst), which commit 1cdb62f addresses in the RTL, and a denser top grid and bank placement regions followed. No B0 layout exists yet: the slice's B0 change was applied to the routed slice of s11, and its detailed route did not finish.
+Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement and routing, and the project's scan shift and clock checks; it misses setup by 92 ps in the CRC tracker's remainder loop, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Its M5 straps at 2.7 um were set beside 5.4 um in run s13b and cost no overflow. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t28 fenced each table bank's logic beside its SRAM and stopped in the tree's hold repair at its buffer limit (runs/rfe_top_placement_6.rst), so no top has yet been built on the s13 slice. No B0 layout exists yet: the slice's B0 change was tried on the placed and routed A0 databases, and its detailed route did not finish.
 
 ## Targets
 
@@ -14,23 +14,23 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: placed -2.0 ps, routed -55.3 ps (s11, fdad4c2, sign-off); top: placed -37.1 ps (t19, f396cba), -39.3 ps after the tree and -259.8 ps at global route without repair (t26, 89e2468), -92.6 ps after the tree with the gates grouped like registers (t27, e599c8f), all at the write ports' handshakes, since moved off clock gates (1cdb62f, not yet built) |
-| hold at SS and FF, 8 ps uncertainty | met | slice met at SS, -3.1 ps at FF (s11, sign-off); top -14.8 ps after the tree, -108 ps at global route without repair (t26) |
+| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: routed -92.0 ps (s13, 9fb2562, sign-off), -55.3 ps in s11; top: placed -37.1 ps (t19, f396cba), -39.3 ps after the tree and -259.8 ps at global route without repair (t26, 89e2468), -92.6 ps after the tree (t27, e599c8f), -128.6 ps after the tree with bank fences (t28, 685b514) |
+| hold at SS and FF, 8 ps uncertainty | met | slice met, +3.7 ps (s13, sign-off); top -14.8 ps after the tree, -108 ps at global route without repair (t26), and -199.6 ps after the tree with bank fences (t28) |
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
 | port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11, sign-off) |
 | clock skew across a slice boundary | 30 ps | 75 to 215 ps (t7, placement parasitics), listed |
-| utilization of `rfe_slice` | 48% | 47.2%: 17,050 um2 of cells and 7,022 um2 of SRAM in 50,948 um2 of core (s11, sign-off figures) |
+| utilization of `rfe_slice` | 48% | 48.7%: 17,799 um2 of cells and 7,022 um2 of SRAM in 50,948 um2 of core (s13, floorplan check on the routed slice) |
 | utilization of the top's own region | 56% | 17.7% (t6); the upright table banks set the strip's height, see doc/design_review.rst |
 | channels between slices | at most 12 um | 0 um, abutted |
-| SLVT share of cells | at most 25% at each level | 12.5% in the routed slice (s11); 6.4% in the routed top (t26) |
+| SLVT share of cells | at most 25% at each level | 13.4% in the routed slice (s13); 6.4% in the routed top (t26) |
 | static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.77% on VSS and 0.52% on VDD (s11, sign-off); top 2.98% on VDD and 2.75% on VSS with the wider M8 and M9 mesh (t26, sign-off subset), and 2.1% in a trial of the denser M7 to M9 grid of commit d338214 on the floorplan of t20, not yet built; both listed |
-| routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s11), the routed top M2 to M7 (t26) |
+| routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s13), the routed top M2 to M7 (t26) |
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
-| spare cells | 2 to 3% of cell area at each level | 2.02% in the routed slice, twice as dense beside the CRC (s11); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
+| spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
 | `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload (s11 sign-off); separate 64-byte writes drain at only 0.35 to 0.40 (listed) |
 | coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b) |
-| cells, slice and top | about 26,000 and 15,000 planned | 93,942 logic cells in the slice (s11) and 69,034 at the top (t11), over the planned sizes (listed) |
+| cells, slice and top | about 26,000 and 15,000 planned | 94,121 logic cells in the slice (s13) and 69,034 at the top (t11), over the planned sizes (listed) |
 | B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); the slice's applied to the routed s11, whose detailed route did not finish; no B0 layout or layer comparison yet |
 
 ## Documents
