@@ -178,7 +178,8 @@ side, each with ``--only`` and its own folder:
      - placement, macros, grid and routing pass; the rest had not ended
        when this record was written
    * - gatesim
-     - had not ended when this record was written
+     - pass (24 of 24 items, the bench on the synthesized and final
+       netlists)
 
 lock, design, bench, coverage and mutants were not part of it: CI runs
 them, and the bench passed at the top after the bench's last changes. The

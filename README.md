@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement and routing, and the project's scan shift and clock checks; it misses setup by 92 ps in the CRC tracker's remainder loop, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Its M5 straps at 2.7 um were set beside 5.4 um in run s13b and cost no overflow. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t28 fenced each table bank's logic beside its SRAM and stopped in the tree's hold repair at its buffer limit (runs/rfe_top_placement_6.rst), so no top has yet been built on the s13 slice. No B0 layout exists yet: the slice's B0 change was tried on the placed and routed A0 databases, and its detailed route did not finish.
+Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, the bench on its final netlist, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement and routing, and the project's scan shift and clock checks; it misses setup by 92 ps in the CRC tracker's remainder loop, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Its M5 straps at 2.7 um were set beside 5.4 um in run s13b and cost no overflow. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t28 fenced each table bank's logic beside its SRAM and stopped in the tree's hold repair at its buffer limit (runs/rfe_top_placement_6.rst), so no top has yet been built on the s13 slice. No B0 layout exists yet: the slice's B0 change was tried on the placed and routed A0 databases, and its detailed route did not finish.
 
 ## Targets
 
