@@ -175,8 +175,13 @@ side, each with ``--only`` and its own folder:
        -92.0 ps (236 endpoints, 6.7 ns), signal slew 301 to 480 pins over
        (worst 463 ps at SS on placement buffers in the CRC and ingress)
    * - placement, macros, grid, routing, antenna, power, ir, goals
-     - placement, macros, grid and routing pass; the rest had not ended
-       when this record was written
+     - placement, macros, grid and routing pass; antenna is not
+       applicable (the kit has no antenna rules); power 68.4 mW on the
+       bench's workload (32.6 mW of it the SRAMs' stated power, an
+       estimate); IR drop 0.20% (1.41 mV) against the slice's 0.5%; goals
+       stopped with an error because the bench's figure that a goal holds
+       comes only from a run that includes the bench, which this part left
+       out (die_area_um2 passed)
    * - gatesim
      - pass (24 of 24 items, the bench on the synthesized and final
        netlists)
@@ -229,6 +234,9 @@ Before and after
    * - spare share
      - 2.02%
      - 1.95%
+   * - static IR drop
+     - 0.77% on VSS, 0.52% on VDD
+     - 0.20%
 
 The layout picture (``rfe_slice_route_5.png``) is drawn from the final
 DEF, fill included: the context SRAM in the north-west and the two facing

@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, the bench on its final netlist, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement and routing, and the project's scan shift and clock checks; it misses setup by 92 ps in the CRC tracker's remainder loop, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Its M5 straps at 2.7 um were set beside 5.4 um in run s13b and cost no overflow. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t28 fenced each table bank's logic beside its SRAM and stopped in the tree's hold repair at its buffer limit (runs/rfe_top_placement_6.rst), so no top has yet been built on the s13 slice. No B0 layout exists yet: the slice's B0 change was tried on the placed and routed A0 databases, and its detailed route did not finish.
+Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, the bench on its final netlist, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement, routing and its share of IR drop (0.20%), and the project's scan shift and clock checks; it misses setup by 92 ps in the CRC tracker's remainder loop, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Its M5 straps at 2.7 um were set beside 5.4 um in run s13b and cost no overflow. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t28 fenced each table bank's logic beside its SRAM and stopped in the tree's hold repair at its buffer limit (runs/rfe_top_placement_6.rst), so no top has yet been built on the s13 slice. No B0 layout exists yet: the slice's B0 change was tried on the placed and routed A0 databases, and its detailed route did not finish.
 
 ## Targets
 
@@ -23,7 +23,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | utilization of the top's own region | 56% | 17.7% (t6); the upright table banks set the strip's height, see doc/design_review.rst |
 | channels between slices | at most 12 um | 0 um, abutted |
 | SLVT share of cells | at most 25% at each level | 13.4% in the routed slice (s13); 6.4% in the routed top (t26) |
-| static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.77% on VSS and 0.52% on VDD (s11, sign-off); top 2.98% on VDD and 2.75% on VSS with the wider M8 and M9 mesh (t26, sign-off subset), and 2.1% in a trial of the denser M7 to M9 grid of commit d338214 on the floorplan of t20, not yet built; both listed |
+| static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.20% with M5 straps at 2.7 um (s13, sign-off), 0.77% with 5.4 um (s11); top 2.98% on VDD and 2.75% on VSS with the wider M8 and M9 mesh (t26, sign-off subset), and 2.1% in a trial of the denser M7 to M9 grid of commit d338214 on the floorplan of t20, not yet built; listed |
 | routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s13), the routed top M2 to M7 (t26) |
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
 | spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
