@@ -394,9 +394,8 @@ module rfe_crc32c (
   logic [7:0]   q_conn;
   logic [3:0]   q_entry;
   logic         q_chain;
-  logic         q_enable;
   logic         q_crc;
-  logic         q_perr;
+  logic         q_drop;
   logic [1:0]   q_fstate;
   logic [13:0]  q_remain;
   logic [13:0]  q_pos;
@@ -511,9 +510,8 @@ module rfe_crc32c (
     q_conn <= p_conn;
     q_entry <= p_entry;
     q_chain <= p_chain;
-    q_enable <= p_enable;
     q_crc <= p_crc;
-    q_perr <= p_perr;
+    q_drop <= !p_enable || p_perr || (!p_chain && (p_fstate == 2'd3));
     q_fstate <= p_fstate;
     q_remain <= p_remain;
     q_pos <= p_pos;
@@ -554,6 +552,7 @@ module rfe_crc32c (
   logic         t_r_last;
 
   logic [1:0]   t_fstate;
+  logic         t_dead;
   logic [13:0]  t_remain;
   logic [13:0]  t_posb;
   logic         t_rep;
@@ -673,7 +672,10 @@ module rfe_crc32c (
   assign cur_remain = (load && !q_chain) ? q_remain : t_remain;
   assign cur_posb = (load && !q_chain) ? q_pos : t_posb;
   assign cur_crc = load ? q_crc : t_crc;
-  assign drop_seg = load && (!q_enable || q_perr || (cur_fstate == 2'd3));
+  // the drop terms of a first pass are registered with the beat, and the
+  // error state of a chained one beside t_fstate, so that the drop decision,
+  // which selects every field of the pass, is two gates deep
+  assign drop_seg = load && (q_drop || (q_chain && t_dead));
 
   assign st0 = cur_fstate == 2'd0;
   assign st1 = cur_fstate == 2'd1;
@@ -866,6 +868,7 @@ module rfe_crc32c (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t_fstate <= '0;
+      t_dead <= 1'b0;
       t_remain <= '0;
       t_posb <= '0;
       t_rep <= 1'b0;
@@ -893,12 +896,14 @@ module rfe_crc32c (
         t_crc <= cur_crc;
         if (drop_seg) begin
           t_fstate <= cur_fstate;
+          t_dead <= cur_fstate == 2'd3;
           t_remain <= cur_remain;
           t_posb <= cur_posb;
           t_rep <= 1'b0;
           t_swallow <= !s_last;
         end else if (rep) begin
           t_fstate <= 2'd2;
+          t_dead <= 1'b0;
           t_remain <= {8'd0, sel_nr};
           t_posb <= cur_posb;
           t_rep <= 1'b1;
@@ -909,6 +914,7 @@ module rfe_crc32c (
           t_mkd <= t_mkd || mk_check;
         end else begin
           t_fstate <= nx_fstate;
+          t_dead <= nx_fstate == 2'd3;
           t_remain <= nx_remain;
           t_posb <= nx_posb;
           t_rep <= 1'b0;
