@@ -59,7 +59,10 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(RFE_ROOT)/flow/common/hold_test_controls.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
 export SCAN_CHAINS = 8
-export SPARE_AREA_PCT = 2.5
+# spares are placed at 3% of the placed cell area, since the tree, repair
+# and hold buffers grow the rest by about a quarter: 2.5% placed came to
+# 1.95% of the routed slice (run s13)
+export SPARE_AREA_PCT = 3.0
 
 # clock tree
 # timing is repaired in the hook, once the constraints are read again with the

@@ -1,5 +1,7 @@
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] .. common clock_leaf_merge.tcl]
+
 # registers feeding a pin
 # walks back through buffers and logic, at most four cells deep, and returns
 # the first registers found

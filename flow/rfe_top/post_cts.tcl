@@ -1,4 +1,7 @@
 set block [ord::get_db_block]
+
+source [file join [file dirname [info script]] .. common clock_leaf_merge.tcl]
+
 set units [$block getDbUnitsPerMicron]
 
 # slice insertion delay

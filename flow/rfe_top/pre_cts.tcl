@@ -1,5 +1,27 @@
 set_wire_rc -clock -layer M6
 
+# bank fences
+# the fences hold each bank's logic beside its SRAM through placement only.
+# clock gate copies, tree buffers and hold buffers join no group, so with the
+# fences kept they were legalized outside them, away from their registers,
+# and hold repair stopped at the buffer limit (run t28)
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  if {![string match bank*_group [$group getName]]} {
+    continue
+  }
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  if {[string match bank*_region [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
+puts "rfe: [llength [$block getRegions]] placement regions left"
+
 # clock gates
 source [file join [file dirname [info script]] .. common clock_gate_split.tcl]
 
