@@ -1,9 +1,10 @@
-# hold repair on the routed database
+# hold and slew repair on the routed database
 # the resizer's own hold repair visits each endpoint once a pass and stops
 # with scan inputs tens of picoseconds short, where a gated launch leaf and a
 # late free leaf meet (runs s12b and s13). this round puts a chain of delay
 # buffers in front of each load pin that still misses with the routed
-# parasitics, legalizes only the new cells and routes them
+# parasitics, and a strong buffer at the driver of each net that is over
+# the slew limit once routed, legalizes only the new cells and routes them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell BUFx2_ASAP7_75t_R
@@ -26,8 +27,31 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(RFE_CLOCK_LAYERS)
 global_route -start_incremental
-set index 0
 set changed_nets {}
+
+# strong buffers on nets over the slew limit, beside their drivers
+set slew_buffer_cell BUFx12f_ASAP7_75t_L
+set index 0
+foreach net_name $::rfe_eco_slew_nets {
+  set net [get_nets $net_name]
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "eco_hold: $net_name has no driving cell and is left"
+    continue
+  }
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lappend changed_nets [$db_net getName]
+  insert_buffer -buffer_cell $slew_buffer_cell -net $net -location [list $x $y] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  incr index
+}
+puts "eco_hold: $index slew buffers inserted"
+
+# hold chains
+set index 0
 foreach miss $::rfe_eco_misses {
   lassign $miss pin_name count
   set pin [get_pins $pin_name]

@@ -44,6 +44,33 @@ foreach end $ends {
   lappend misses [list [get_full_name $pin] $count $slack]
 }
 puts "eco_hold: [llength $misses] load pins under $margin ps of hold slack get chains, $skipped are left for setup"
+
+# slew
+# a net whose routed wire came out far longer than global routing estimated
+# misses the slew limit at its far loads (397 pins at SS, run s13), so each
+# such net gets a strong buffer at its driver. the report's text is read,
+# since it is the only form that covers every corner
+set report $eco_dir/slew.rpt
+sta::redirect_file_begin $report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set slew_nets {}
+set stream [open $report]
+while {[gets $stream line] >= 0} {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "eco_hold: slew report names $pin_name, which is no pin"
+  }
+  lappend slew_nets [get_full_name [get_nets -of_objects $pin]]
+}
+close $stream
+set slew_nets [lsort -unique $slew_nets]
+puts "eco_hold: [llength $slew_nets] nets over the slew limit get a buffer at their driver"
+
 set file [open $eco_dir/misses.tcl w]
 puts $file [list set ::rfe_eco_misses $misses]
+puts $file [list set ::rfe_eco_slew_nets $slew_nets]
 close $file
