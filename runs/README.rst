@@ -469,3 +469,23 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `top placement 6 <rfe_top_placement_6.rst>`_
+   * - s14
+     - ``rfe_slice``
+     - RTL of e80927c, register leaves fed from the gate tree, spares at 3%, stopped in the hold repair at global route
+     - -17.4 after the tree, -50.7 after repair at global route
+     - -0.07 after the tree, -1.67 at global route
+     - -28.9 after the tree (9,639 buffers), -119.0 at global route before its hold repair and -95.9 when it was stopped
+     - 0 at global route
+     - not run
+     - not read
+     - `slice route 6 <rfe_slice_route_6.rst>`_
+   * - t29
+     - ``rfe_top``
+     - flow of 65133aa on the s13 final views, fences ended before the tree, global route without repair
+     - -71.4 after the tree
+     - -31.3 after the tree
+     - -108.0 after the tree
+     - 4,545 at global route
+     - 2 after 42 passes of detailed routing, not finished
+     - not read
+     - `top route 4 <rfe_top_route_4.rst>`_

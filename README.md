@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, the bench on its final netlist, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement, routing and its share of IR drop (0.20%), and the project's scan shift and clock checks; it misses setup by 92 ps in the CRC tracker's remainder loop, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Its M5 straps at 2.7 um were set beside 5.4 um in run s13b and cost no overflow. The top of run t26 was routed clean on the final views of s11 without repair after global routing (runs/rfe_top_route_3.rst); run t28 fenced each table bank's logic beside its SRAM and stopped in the tree's hold repair at its buffer limit (runs/rfe_top_placement_6.rst), so no top has yet been built on the s13 slice. No B0 layout exists yet: the slice's B0 change was tried on the placed and routed A0 databases, and its detailed route did not finish.
+Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, the bench on its final netlist, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement, routing and its share of IR drop (0.20%), and the project's scan shift and clock checks; it misses setup by 92 ps, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Half of its setup misses lay between a gated and a free register, whose clock trees shared no buffer, so the 5% derate fell on each whole insertion. Run s14 (RTL of commit e80927c) feeds the free registers' leaves from the gate tree, registers the CRC tracker's drop decision and places 3% of spares; it was taken to global routing, where it reads worse than s13 before hold repair, and was not routed (runs/rfe_slice_route_6.rst). The top of run t29 was built on s13's final views with the bank fences ended before the tree and the same leaf merge; its detailed routing was down to 2 violations after 42 passes and had not ended, so it has no GDS or sign-off (runs/rfe_top_route_4.rst). No B0 layout exists yet: the slice's B0 change passes pin access on the routed s13, but its detailed route, which routes the whole slice again and needs about 45 GB, was stopped twice for memory beside other runs.
 
 ## Targets
 
@@ -14,8 +14,8 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: routed -92.0 ps (s13, 9fb2562, sign-off), -55.3 ps in s11; top: placed -37.1 ps (t19, f396cba), -39.3 ps after the tree and -259.8 ps at global route without repair (t26, 89e2468), -92.6 ps after the tree (t27, e599c8f), -128.6 ps after the tree with bank fences (t28, 685b514) |
-| hold at SS and FF, 8 ps uncertainty | met | slice met, +3.7 ps (s13, sign-off); top -14.8 ps after the tree, -108 ps at global route without repair (t26), and -199.6 ps after the tree with bank fences (t28) |
+| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: routed -92.0 ps (s13, 9fb2562, sign-off), -55.3 ps in s11, -50.7 ps at global route before its hold repair (s14, e80927c); top: placed -37.1 ps (t19, f396cba), -39.3 ps after the tree and -259.8 ps at global route without repair (t26, 89e2468), -92.6 ps after the tree (t27, e599c8f), -128.6 ps after the tree with bank fences (t28, 685b514), -71.4 ps after the tree with the fences ended before it (t29, 685b514) |
+| hold at SS and FF, 8 ps uncertainty | met | slice met, +3.7 ps (s13, sign-off); top -14.8 ps after the tree, -108 ps at global route without repair (t26), and -199.6 ps after the tree with bank fences (t28), -108.0 ps after the tree without them (t29) |
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
 | port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11, sign-off) |
 | clock skew across a slice boundary | 30 ps | 75 to 215 ps (t7, placement parasitics), listed |
@@ -26,7 +26,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.20% with M5 straps at 2.7 um (s13, sign-off), 0.77% with 5.4 um (s11); top 2.98% on VDD and 2.75% on VSS with the wider M8 and M9 mesh (t26, sign-off subset), and 2.1% in a trial of the denser M7 to M9 grid of commit d338214 on the floorplan of t20, not yet built; listed |
 | routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s13), the routed top M2 to M7 (t26) |
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
-| spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
+| spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed), 2.67% after the tree with 3% placed (s14); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
 | `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload (s11 sign-off); separate 64-byte writes drain at only 0.35 to 0.40 (listed) |
 | coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b) |
