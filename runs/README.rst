@@ -481,11 +481,11 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - `slice route 6 <rfe_slice_route_6.rst>`_
    * - t29
      - ``rfe_top``
-     - flow of 65133aa on the s13 final views, fences ended before the tree, global route without repair
+     - flow of 65133aa on the s13 final views, fences ended before the tree, global route without repair, routed without the hold round
      - -71.4 after the tree
      - -31.3 after the tree
      - -108.0 after the tree
      - 4,545 at global route
-     - 2 after 42 passes of detailed routing, not finished
+     - 0 after 44 passes of detailed routing
      - not read
      - `top route 4 <rfe_top_route_4.rst>`_

@@ -71,17 +71,54 @@ database was left out for the same reason:
 
 M6 overflows while M7 is almost empty.
 
-Detailed routing on eight threads peaked at 25.9 GB and brought the
-violations down from 39,226 after the first pass to 158 after the fourth
-and 10 after the fourteenth, then slowly: 6 after the twenty-second, 3
-after the thirty-first and 2 after the forty-second, where the pass took
-over four minutes. The last violations (shorts and metal spacing on M2, M4
-and M6) lay at x = 356.9 um, y = 80 to 84 um, one place in the strip. The
-run had not ended when work stopped, so t29 has no routed database, GDS or
-sign-off.
+Detailed routing on eight threads peaked at 25.9 GB and took 2 h 37 min.
+The violations fell from 39,226 after the first pass to 158 after the
+fourth and 10 after the fourteenth, then slowly: 6 after the twenty-second,
+3 after the thirty-first and 2 after the forty-second, all at x = 356.9 um,
+y = 80 to 84 um (shorts and metal spacing on M2, M4 and M6), and none after
+the forty-fourth. The final stage wrote the database, parasitics and
+netlist.
 
-Not done: the end of detailed routing, the hold round, the final stage,
-sign-off and the project's own checks of the routed top. The next top run
-needs the tree's spread reduced first, since port and scan hold at the top
-follow from it, and a layer adjustment that moves global routes from M6 to
-M7.
+Checks of the routed top
+------------------------
+
+Run on t29's final database in the last minutes before work stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - signoff placement, macros, grid
+     - pass
+   * - signoff corners
+     - pass
+   * - signoff slack
+     - fail: setup -325.7 ps at SS (4,388 endpoints, 388 ns), worst from
+       ``u_write_port2.head_lane[0]`` to ``dma_wdata[222]``; -47.8 ps at
+       TT; hold -107.0 ps at SS and -79.5 ps at FF (896 to 2,468
+       endpoints), worst from ``scan_in[0]`` to
+       ``u_table_update.wr_entry[100]``; ``upd_ready`` 73.9 ps late
+   * - signoff electrical
+     - open: 2,453 to 3,793 pins over the slew limit, worst 819 ps on the
+       test enables of bank 3's E2 gate copies; one pin at 25.0 fF
+   * - spares (project script)
+     - pass, 2.15% (177 clusters, 1.56 times as dense beside the banks)
+   * - SLVT share (project script)
+     - pass, 8.2% of 105,328 cells
+   * - utilization (project script)
+     - 21.1% of the top's own region against 56%, as in t6
+   * - clock insertion and boundary skew (project script)
+     - fail: the top's registers are clocked at 638 to 878 ps at SS
+       (mean 741) and 383 to 592 ps at FF; registers across the slice
+       boundaries lie 94 to 153 ps apart at SS and 91 to 136 ps at FF,
+       against 30 ps
+
+Not run: the hold round on the routed database, signoff's routing,
+antenna, power, IR, DRC, LVS, logic and clocks checks, flat timing and the
+scan shift simulation.
+
+.. image:: rfe_top_route_4.png
+   :width: 700 The next top run needs the tree's
+spread reduced first, since port and scan hold at the top follow from it,
+and a layer adjustment that moves global routes from M6 to M7.
