@@ -100,4 +100,5 @@ proc rfe_tap {block root macro wanted master} {
   $buffer setLocation $px $py
   $buffer setPlacementStatus PLACED
   puts [format "rfe: %s clocked from %s, pin estimated at %.1f ps, wanted at %.1f ps" $name [$best getName] $best_estimate $wanted]
+  return $best_estimate
 }

@@ -34,3 +34,12 @@ set ::clock_tree_built 1
 source $::env(RFE_ECO_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# design rule repair
+# left out when RFE_GRT_REPAIR_DESIGN is 0, to judge what it costs the routes
+# that resistance-aware routing chose
+if {[info exists ::env(RFE_GRT_REPAIR_DESIGN)] && !$::env(RFE_GRT_REPAIR_DESIGN)} {
+  proc ::repair_design_helper {} {
+    puts "repair_design left out (RFE_GRT_REPAIR_DESIGN = 0)"
+  }
+}
