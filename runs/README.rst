@@ -549,3 +549,53 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `slice route 7 <rfe_slice_route_7.rst>`_
+   * - t31
+     - ``rfe_top``
+     - placed database of t29 on the s13 views, clock pin buffer, stopped after the tree
+     - -64.4 after the tree
+     - -21.7 after the tree (endpoint TNS)
+     - -36.6 after the tree (8 buffers, RSZ-0064)
+     - not run
+     - not run
+     - not read
+     - `top route 6 <rfe_top_route_6.rst>`_
+   * - t33
+     - ``rfe_top``
+     - as t31, taps aimed early and trimmed, stopped in the repair at global route
+     - -71.4 after the tree, -377.6 at global route before repair
+     - -32.9 after the tree (endpoint TNS)
+     - -39.8 after the tree (15 buffers, RSZ-0064)
+     - 4,666 at global route
+     - not run
+     - not read
+     - `top route 6 <rfe_top_route_6.rst>`_
+   * - t34
+     - ``rfe_top``
+     - as t33 with 100 um between tree buffers, stopped after the taps
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - `top route 6 <rfe_top_route_6.rst>`_
+   * - s20
+     - ``rfe_slice``
+     - s17's tree, global routing timed with the built tree, stopped in repair_design by GRT-0183
+     - -82.7 at global route before repair
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - `slice route 8 <rfe_slice_route_8.rst>`_
+   * - s20b
+     - ``rfe_slice``
+     - as s20 without repair_design, routed; the hold and slew round stopped in its route
+     - +25.1 after setup repair at global route, -440.0 routed (extracted, before the round)
+     - not read
+     - -2.0 at global route against the margin, -44.3 routed before the round
+     - 0
+     - 0 after detailed routing; 13 when the round's route was stopped
+     - not read
+     - `slice route 8 <rfe_slice_route_8.rst>`_

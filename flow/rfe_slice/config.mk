@@ -115,6 +115,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/../common/global_route_congestion.tc
 # without global routes, and stops on RSZ-0074 with them. so the repair
 # stays in the global route stage
 export SKIP_INCREMENTAL_REPAIR = 0
+# the design rule repair after global routing is left out: its incremental
+# routes stopped the router on GRT-0183 (heap underflow in 3D maze routing,
+# run s20). the hold round on the routed database buffers the nets over the
+# slew limit instead, which run s20b needed on 180 nets, one of them a
+# scan flop on 67 fF in the CRC with 879 ps of slew
+export RFE_GRT_REPAIR_DESIGN = 0
 export SKIP_ANTENNA_REPAIR = 1
 # hold misses that the repair leaves are mended on the routed database, with
 # the margin that flat timing across the hierarchy takes from a block's hold
