@@ -132,9 +132,9 @@ reason = "request words are held from before the request rises until the acknowl
 [[crossing]]
 scheme = "static"
 from = ["u_slice*.sts", "u_slice*.evt_data"]
-to = ["u_regs.sts_in", "u_notify.g_slice[*].g_entry[*].entry", "u_notify.g_slice[*].ring"]
+to = ["u_regs.sts_in", "u_notify.g_slice[*].ring"]
 modes = ["func"]
-reason = "the slice ties these bits low (sts[7] in A0, the event word's kind bit 3, slice index and ring offset), so they never change"
+reason = "the slice ties these bits low (sts[7] in A0, and bit 3 of the event word, which the ring pointers read), so they never change"
 
 [[crossing]]
 scheme = "other"
