@@ -24,13 +24,9 @@ b0-rtl:
 # changes on the database
 # the slice's change is routed on the routed A0 database, on the slice's own
 # layers
-# the detailed router returns only the code of DRT-1231, so a pin that it
-# finds without an access point on the A0 database is named here, and its
-# net is routed again: the scan enable of one CRC flop on run s13's database
-B0_SLICE_REROUTE ?= u_crc32c/q_data[220]$$_DFF_P_/SE
 rfe_slice_b0-eco:
 	mkdir -p $(B0_WORK)
-	ECO_LAYERS=M2-M5 ECO_DRC=$(B0_WORK)/rfe_slice_b0_drc.rpt ECO_REROUTE_PINS='$(B0_SLICE_REROUTE)' \
+	ECO_LAYERS=M2-M5 ECO_DRC=$(B0_WORK)/rfe_slice_b0_drc.rpt \
 	  ECO_DB=$(B0_SLICE_DB) ECO_SCRIPT=eco/rfe_slice_b0.tcl ECO_OUT=$(B0_WORK)/rfe_slice_b0.odb \
 	  ECO_REPORT=$(B0_WORK)/rfe_slice_b0_eco.rpt $(B0_OPENROAD) eco/run_eco.tcl
 

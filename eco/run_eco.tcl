@@ -111,9 +111,7 @@ if {[llength $failures] > 0 || [llength $gates] == 0 || [llength $gates] > 30} {
 }
 
 # routing
-# the rewired nets lose their wires and are routed again. the detailed router
-# can stop on a pin that the change did not touch (DRT-1231), and that net is
-# then routed again too
+# the rewired nets lose their wires and are routed again
 if {$routed} {
   set rewired {}
   dict for {pin net} $pins_after {
@@ -122,18 +120,12 @@ if {$routed} {
       lappend rewired {*}[lsearch -all -inline -not [list $old $net] ""]
     }
   }
-  # nets of pins that the detailed router found without an access point on
-  # this database (DRT-1231) are routed again too
-  if {[info exists ::env(ECO_REROUTE_PINS)]} {
-    foreach pin $::env(ECO_REROUTE_PINS) {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        # the database keeps the escaped bus brackets of flattened names
-        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
-      }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: $pin, named to be routed again, is on no net"
-      }
+  # every net on an SE pin is routed again too, since the detailed router
+  # stopped on scan enable pins of untouched nets read back from disk
+  # (DRT-1231 in runs s13 and s20b)
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend rewired [[$iterm getNet] getName]
     }
   }
@@ -144,22 +136,18 @@ if {$routed} {
     }
   }
   global_route -end_incremental -allow_congestion
-  set rounds 0
-  while {[catch {detailed_route -output_drc $::env(ECO_DRC) -verbose 1} message]} {
-    incr rounds
-    if {$rounds > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-      error "eco: detailed routing failed: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: detailed routing stopped at $pin, which is on no net"
-    }
-    puts "eco: $pin has no access point, so [[$iterm getNet] getName] is routed again"
-    if {[[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-    global_route -start_incremental
-    global_route -end_incremental -allow_congestion
+
+  # a stop is not followed by a second route in the same session, which
+  # left 3,459 violations in run s20b's hold round
+  set route_log [file rootname $::env(ECO_OUT)]_route.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -verbose 1} message]
+  utl::teeFileEnd
+  if {$failed} {
+    set channel [open $route_log]
+    set pin_names [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    error "eco: detailed routing failed ($message) at [dict values $pin_names]"
   }
 }
 

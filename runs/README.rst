@@ -591,11 +591,11 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - `slice route 8 <rfe_slice_route_8.rst>`_
    * - s20b
      - ``rfe_slice``
-     - as s20 without repair_design, routed; the hold and slew round stopped in its route
-     - +25.1 after setup repair at global route, -440.0 routed (extracted, before the round)
-     - not read
-     - -2.0 at global route against the margin, -44.3 routed before the round
+     - as s20 without repair_design, routed; the hold and slew round run again from disk and finished
+     - +25.1 after setup repair at global route, -440.0 routed (extracted, before the round), -689.4 final (extracted; -305.1 at FF)
+     - -88.0 final
+     - -2.0 at global route against the margin, -44.3 routed before the round, -4.5 final (-29.9 at FF, one endpoint)
      - 0
-     - 0 after detailed routing; 13 when the round's route was stopped
-     - not read
-     - `slice route 8 <rfe_slice_route_8.rst>`_
+     - 0 after detailed routing; 3,459 after the round's second route in one session
+     - 17,903 with taps
+     - `slice route 8 <rfe_slice_route_8.rst>`_, `slice route 9 <rfe_slice_route_9.rst>`_

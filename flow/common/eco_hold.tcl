@@ -88,6 +88,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# nets on SE pins
+# read back from disk, the detailed router stopped on scan enable pins whose
+# old wires it found no access point for (DRT-1231 in runs s13 and s20b,
+# each time on an SE pin of an untouched net), so every net on an SE pin is
+# routed again with the changed ones
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend changed_nets [[$iterm getNet] getName]
+  }
+}
+
 # route the nets that changed
 foreach name [lsort -unique $changed_nets] {
   set net [$block findNet $name]
@@ -97,23 +109,16 @@ foreach name [lsort -unique $changed_nets] {
 }
 global_route -end_incremental -allow_congestion
 
-# the detailed router can stop on a pin that the round did not touch
-# (DRT-1231, run s13), and that net is then routed again too
-set rounds 0
-while {[catch {detailed_route {*}$::all_args} message]} {
-  incr rounds
-  if {$rounds > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error "eco_hold: detailed routing failed: $message"
-  }
-  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-  if {$iterm eq "NULL"} {
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  }
-  set net [$iterm getNet]
-  puts "eco_hold: $pin_name has no access point, so [$net getName] is routed again"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental -allow_congestion
+# a stop on a pin without an access point is not followed by a second route
+# in the same session: in run s20b that left 3,459 violations after 64
+# passes, where the round that met no stop was at 13 after 19
+set route_log $eco_dir/detailed_route.log
+utl::teeFileBegin $route_log
+set failed [catch {detailed_route {*}$::all_args} message]
+utl::teeFileEnd
+if {$failed} {
+  set channel [open $route_log]
+  set pin_names [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  error "eco_hold: detailed routing failed ($message) at [dict values $pin_names]"
 }
