@@ -1,0 +1,79 @@
+Top route 7: the rest of t29's sign-off, and the tree of t35
+===========================================================
+
+Sign-off of run t29
+-------------------
+
+Run t29 (top route 4) is the only routed top, on the final views of slice
+run s13. A whole ``signoff run`` of it was started and stopped after its
+first checks, since it and slice run s20b's hold round did not fit in
+memory together (slice route 9). The checks that it had not yet passed in
+any run were then run in parts, each with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, placement, structure, design, equivalence, grid
+     - pass (the whole run, before it was stopped)
+   * - size
+     - open: 73,217 cells against 45,000, listed
+   * - crossings
+     - failed on an entry whose target matched nothing (the slice's tied
+       event bit reaches only the ring pointers); passes once the target is
+       dropped
+   * - routing, parasitics, corners, sdc, exceptions
+     - pass
+   * - power
+     - pass, 51.9 mW from the bench's activity, an estimate, since the
+       SRAMs and slices count only as their Liberty and the configured
+       macro power state
+   * - ir
+     - 0.50% on VDD and 0.64% on VSS against the top's 2.5% share, with
+       the M7 to M9 grid and the bump model; it failed only because the
+       pending row of run t26's 2.98% no longer matches a miss, and the row
+       is removed
+   * - gatesim
+     - pass, 24 of 24 items
+   * - slack
+     - open: setup -325.7 ps at SS (4,388 of 39,792 endpoints), hold
+       -107.0 ps at SS and -79.5 ps at FF, as in top route 4
+   * - electrical
+     - open: 2,453 to 3,793 pins over the slew limit, one over its
+       capacitance limit, as in top route 4
+   * - clocks
+     - open: port registers up to 96.7 ps from their mean at SS against
+       47 ps (673 of 1,750), and 77 register clock pins with up to 166.9 ps
+       of slew at TT against 60 ps
+   * - constrained
+     - failed only because the pending row for the unconstrained notify
+       registers of run t11 no longer matches a miss; the row is removed
+   * - levels
+     - fails: no run of the slice's own has passed on s13's GDS
+   * - goals
+     - not measured in a part without the bench
+
+Tree of run t35
+---------------
+
+Run t35 builds the top's tree again from t33's placement, on the views of
+slice run s20b, whose tree is s17's, and routes globally with 30 rounds
+of rip-up instead of 10 (t33 ended on 4,666 gcells of overflow, one to five
+tracks each). The slice's insertion in its view is 370.3 ps (326.6 ps in
+s13's).
+
+::
+
+   rfe: top registers at 605.9 ps, slice insertion 370.3 ps
+   rfe: top registers at 636.5 ps with the taps in place
+   rfe: u_slice0 clock pin at 291.4 ps, wanted at 266.2 ps
+   rfe: u_slice1 clock pin at 273.7 ps, wanted at 266.2 ps
+   rfe: u_slice2 clock pin at 271.4 ps, wanted at 266.2 ps
+   rfe: u_slice3 clock pin at 291.4 ps, wanted at 266.2 ps
+
+The first taps of ``u_slice0`` and ``u_slice3`` were already estimated
+54 ps after their aim, so the trim, which only delays, leaves them 25 ps
+late. After the tree and its repair, setup reads -65.0 ps (1,676
+endpoints) and hold -42.5 ps, again at the scan input of
+``u_table_update.wr_entry[100]``.

@@ -23,7 +23,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | utilization of the top's own region | 56% | 17.7% (t6); the upright table banks set the strip's height, see doc/design_review.rst |
 | channels between slices | at most 12 um | 0 um, abutted |
 | SLVT share of cells | at most 25% at each level | 13.4% in the routed slice (s13); 6.4% in the routed top (t26) |
-| static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.20% with M5 straps at 2.7 um (s13, sign-off), 0.77% with 5.4 um (s11); top 2.98% on VDD and 2.75% on VSS with the wider M8 and M9 mesh (t26, sign-off subset), and 2.1% in a trial of the denser M7 to M9 grid of commit d338214 on the floorplan of t20, not yet built; listed |
+| static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.20% with M5 straps at 2.7 um (s13, sign-off), 0.77% with 5.4 um (s11); top 0.50% on VDD and 0.64% on VSS with the M7 to M9 grid of commit d338214 (t29 on the s13 slice, sign-off), 2.98% and 2.75% with the earlier mesh (t26) |
 | routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s13), the routed top M2 to M7 (t26) |
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
 | spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed), 2.67% after the tree with 3% placed (s14); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
