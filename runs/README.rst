@@ -599,3 +599,33 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - 0 after detailed routing; 3,459 after the round's second route in one session
      - 17,903 with taps
      - `slice route 8 <rfe_slice_route_8.rst>`_, `slice route 9 <rfe_slice_route_9.rst>`_
+   * - s21
+     - ``rfe_slice``
+     - s17's tree, design rule repair before the global router on placement parasitics (6 nets), stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - `slice route 9 <rfe_slice_route_9.rst>`_
+   * - s21b
+     - ``rfe_slice``
+     - s17's tree, design rule repair on the global routes, stopped by GRT-0183 at its start
+     - not read
+     - not read
+     - not read
+     - 0 at global route
+     - not run
+     - not read
+     - `slice route 9 <rfe_slice_route_9.rst>`_
+   * - s21c
+     - ``rfe_slice``
+     - as s21b with ``u_fpdu_align/_03254_`` and its cells don't-touch, stopped by RSZ-3006 in the repair
+     - not read
+     - not read
+     - not read
+     - 0 at global route
+     - not run
+     - not read
+     - `slice route 9 <rfe_slice_route_9.rst>`_

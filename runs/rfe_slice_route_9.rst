@@ -118,8 +118,8 @@ round's routing violations are too, so the routes there detour several
 times their length. Buffering alone will not bring these back; the
 channel's routing demand has to fall as well.
 
-Fixes
------
+Fixes and trials
+----------------
 
 - The hold and slew round routes every net on an SE pin again together
   with the nets that it changed, since each DRT-1231 seen so far (runs s13
@@ -128,15 +128,48 @@ Fixes
   names, instead of a second route in the same session. The B0 change's
   route (``eco/run_eco.tcl``) does the same, and its hand-named pin of run
   s13 is gone. Neither has been run yet in this form.
-- The global route hook can run the design rule repair before the router,
-  on placement parasitics with the placement stage's margins
-  (``RFE_GRT_REPAIR_DESIGN = placement``), so that its buffers are routed
-  with the rest and the flow's incremental reroute, which failed with
-  GRT-0183, is not needed. Run s21 tries it on s17's tree.
+- The design rule repair at global routing was tried again on s17's tree.
+  Run s21 ran it in the global route hook before the router, on placement
+  parasitics with the placement stage's margins; it found only 6 nets to
+  mend (12 buffers), since the placement estimate does not see the
+  detours, and was stopped. Run s21b ran it on the global routes, as the
+  flow does, meaning to route the whole design again afterwards rather than
+  incrementally, but the repair itself reroutes incrementally as it goes,
+  and it stopped at once on the net of run s20:
+
+  ::
+
+     Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+             0 |     +0.0% |       0 |       0 |             0 |    123397
+     [ERROR GRT-0183] Net u_fpdu_align/_03254_: heap underflow during 3D maze routing.
+
+  That net's AOI22 stands just west of the staging SRAM
+  ``g_bank[0].u_low`` (x = 70.2 to 86.9 um, y = 57.3 to 141.3 um) at
+  y = 99.9 um and drives three cells 20 um east of it, so its route must
+  go round the 84 um tall macro. Run s21c marked that net and its five
+  cells don't-touch; its repair then passed the point where s20 had
+  stopped, and ended on another net:
+
+  ::
+
+     [ERROR RSZ-3006] Failed to insert buffer before loads for net net5610
+
+  The three variants were tried as code in the global route hook and taken
+  out again after they failed; the hook keeps ``RFE_GRT_REPAIR_DESIGN = 0``
+  with their findings in its comment.
+
+In the final stage's congestion map (``final_congestion`` among the run's
+reports, 3.4 MB, not committed) the cells fill
+the middle of the slice, between the SRAM pairs and north and south of
+them, at the placement density of 0.56, while strips along the east and
+west edges stay almost empty; the routing violations sit in the filled
+part. A lower placement density, or a partial placement blockage over the
+channel, would spread that logic into the empty strips, and is the next
+placement change to try.
 
 s20b is not used further: its final database has 3,459 routing violations
 and misses setup by 689.4 ps. Its timing views were written (one corner a
 session) and serve only to aim the top's taps in run t35, since its tree is
-s17's, as s21's will be.
+s17's, as s21's is.
 
 Not run on s20b: sign-off, B0.

@@ -36,8 +36,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # design rule repair
-# left out when RFE_GRT_REPAIR_DESIGN is 0, to judge what it costs the routes
-# that resistance-aware routing chose
+# left out when RFE_GRT_REPAIR_DESIGN is 0. on the global routes it stops the
+# router's incremental reroute with GRT-0183 on u_fpdu_align/_03254_, which
+# must go round a staging SRAM (runs s20 and s21b), and on placement
+# parasitics it finds only 6 of the nets that routing lengthens (run s21)
 if {[info exists ::env(RFE_GRT_REPAIR_DESIGN)] && !$::env(RFE_GRT_REPAIR_DESIGN)} {
   proc ::repair_design_helper {} {
     puts "repair_design left out (RFE_GRT_REPAIR_DESIGN = 0)"
