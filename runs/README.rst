@@ -629,3 +629,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `slice route 9 <rfe_slice_route_9.rst>`_
+   * - t35
+     - ``rfe_top``
+     - t33's placement on s20b's views, tree, global routes with 30 rounds, stopped before repair
+     - -65.0 after the tree
+     - -28.4 after the tree (endpoint TNS -31.8)
+     - -42.5 after the tree (RSZ-0064)
+     - 1,237 at global route
+     - not run
+     - not read
+     - `top route 7 <rfe_top_route_7.rst>`_

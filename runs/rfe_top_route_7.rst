@@ -49,6 +49,15 @@ any run were then run in parts, each with its own output folder:
    * - constrained
      - failed only because the pending row for the unconstrained notify
        registers of run t11 no longer matches a miss; the row is removed
+   * - lvs
+     - fails on wells: 2,712 n-wells reach no tap, the first at x = 902 to
+       925 um, y = 200 to 249 um, inside ``u_slice3``'s footprint, where
+       the slice's own sign-off of s13 found every well tapped; not yet
+       diagnosed. The other 6 items pass
+   * - drc
+     - pass, 3 of 3 items, on 630 of the die's 3,150 windows that the deck
+       draws; 1,032,427 markers in 19 rules that stock blocks break too are
+       not judged
    * - levels
      - fails: no run of the slice's own has passed on s13's GDS
    * - goals
@@ -77,3 +86,18 @@ The first taps of ``u_slice0`` and ``u_slice3`` were already estimated
 late. After the tree and its repair, setup reads -65.0 ps (1,676
 endpoints) and hold -42.5 ps, again at the scan input of
 ``u_table_update.wr_entry[100]``.
+
+Global routing with thirty rounds ended on 1,237 gcells of overflow
+against t33's 4,666, after 79 minutes against 14:
+
+::
+
+   M2   31.05%     9
+   M4   27.12%   163
+   M6   17.09%  1043
+   M7    3.87%     4
+   Total overflow 1237, wirelength 2,124,692 um
+
+t35 was stopped there, before the design rule and timing repair, so that
+no run was in flight when work ended. No global routing database was
+written.

@@ -116,8 +116,11 @@ export MAX_ROUTING_LAYER = M7
 export RFE_CLOCK_LAYERS = M5-M7
 # layers by resistance, as in the slice
 export ENABLE_RESISTANCE_AWARE = 1
-# overflow and antennas as in the slice
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# overflow and antennas as in the slice. ten rounds of rip-up left 4,666
+# gcells over by one to five tracks each, spread over the strip below the
+# slices (run t33), so the router gets the slice's thirty, which left 1,237
+# (run t35)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(RFE_ROOT)/flow/common/global_route_congestion.tcl
 # repaired after global routing, as in the slice, since the routed database
 # cannot be repaired in place. run t26 went to detailed routing without it
