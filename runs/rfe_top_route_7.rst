@@ -52,8 +52,8 @@ any run were then run in parts, each with its own output folder:
    * - lvs
      - fails on wells: 2,712 n-wells reach no tap, the first at x = 902 to
        925 um, y = 200 to 249 um, inside ``u_slice3``'s footprint, where
-       the slice's own sign-off of s13 found every well tapped; not yet
-       diagnosed. The other 6 items pass
+       the slice's own sign-off of s13 found every well tapped (see below).
+       The other 6 items pass
    * - drc
      - pass, 3 of 3 items, on 630 of the die's 3,150 windows that the deck
        draws; 1,032,427 markers in 19 rules that stock blocks break too are
@@ -62,6 +62,31 @@ any run were then run in parts, each with its own output folder:
      - fails: no run of the slice's own has passed on s13's GDS
    * - goals
      - not measured in a part without the bench
+
+Wells inside the slices
+-----------------------
+
+The flagged wells lie in the slices, whose GDS is s13's own (the same
+SHA-256 as in its sign-off). Their n-well shapes in the top's GDS equal the
+slice's own, shape for shape, in a 40 x 60 um box round the first point.
+The difference is the tap master: the slice's first flavour is LVT, so
+its 5,614 taps are ``TAPCELL_ASAP7_75t_L``, while the top's platform
+default follows its first flavour, RVT, and places ``TAPCELL_ASAP7_75t_R``.
+The well check counts as taps only the masters that the top's own
+database places, so no tap inside a slice was seen.
+
+Run t29w is a copy of t29 whose 9,812 top taps were swapped to the LVT
+master (same outline, no signal pin) and whose GDS was streamed again. Its
+LVS, run alone (``--only lvs``), read:
+
+::
+
+   FAIL  lvs          7 of 8 items passed, 1056 s
+           fail pending/wells: nothing fails under the pending row rfe_top:lvs:wells: remove the row
+
+so every well item passes there. The top's flow now sets
+``TAP_CELL_NAME`` to the LVT tap. t29 itself is kept as the flow built it,
+and its row stays open until a routed top with the LVT tap exists.
 
 Tree of run t35
 ---------------

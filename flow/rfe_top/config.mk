@@ -42,6 +42,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RFE_BANK_LIB) $(wildcard $(RFE_SLICE_LIB_SLOW))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RFE_BANK_LIB) $(wildcard $(RFE_SLICE_LIB_FAST))
 
+# taps
+# the slice is tapped with the LVT tap, its first flavour. sign-off knows a
+# tap inside a slice only by a master that the top places too, and read every
+# slice well of run t29, whose top used the RVT tap, as reaching no tap
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+
 # floorplan
 # the slices stand in a row under the ingress band and over the strip, at a
 # pitch of their width rounded up to 0.432 um. the die follows the slice
