@@ -639,3 +639,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `top route 7 <rfe_top_route_7.rst>`_
+   * - t29w
+     - ``rfe_top``
+     - copy of t29's final database with the top's taps swapped to the slice's LVT tap, GDS streamed again, LVS only
+     - as t29
+     - as t29
+     - as t29
+     - as t29
+     - LVS: 8 of 8 items pass (wells included)
+     - as t29
+     - `top route 7 <rfe_top_route_7.rst>`_
