@@ -88,6 +88,36 @@ so every well item passes there. The top's flow now sets
 ``TAP_CELL_NAME`` to the LVT tap. t29 itself is kept as the flow built it,
 and its row stays open until a routed top with the LVT tap exists.
 
+Project checks on t29 and s13
+-----------------------------
+
+The project's flat timing (``make check-flat``, one session for each
+corner and mode, the top's and the slice's final netlists and extracted
+parasitics, all four slices) and scan shift simulation (``make
+checks-scan`` on the final databases) were run on t29 with s13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, SS, func
+     - setup -325.7 ps, hold -101.5 ps
+   * - flat timing, SS, shift
+     - setup met, hold -54.1 ps
+   * - flat timing, FF, func
+     - setup -11.0 ps, hold -79.2 ps
+   * - flat timing, FF, shift
+     - setup met, hold -59.5 ps
+   * - scan shift, slice
+     - pass: 8 chains of 2,382 to 2,383 flops shift their length exactly
+   * - scan shift, top
+     - pass: 40 chains, 8 of the top and 8 through each slice's final
+       netlist, 94,118 flops
+
+Flat setup at SS equals the top's own figure, so the worst path lies in the
+top's logic; flat hold is 5.5 ps better than the top's -107.0 ps.
+
 Tree of run t35
 ---------------
 
