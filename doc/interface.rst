@@ -413,7 +413,9 @@ pipeline and before any segment of ``c`` accepted after it.
      - writes ignored
    * - 3 last marker
      - 15:0 FPDU pointer of the last marker checked, 16 disagreement seen (read only, cleared by the read)
-     - writes ignored
+     - writes ignored. The slice holds one last-marker register for all its
+       connections, so a read through any connection returns it and clears
+       its disagreement bit
 
 Markers lie at every sequence number ``n`` with ``(n - phase) mod 512 = 0``,
 where ``phase`` is the 9-bit marker phase.

@@ -184,10 +184,8 @@ Not checked
   used, the unchanged M1 and the B0 layer comparison are not checked.
 - Timing with a clock tree, hold, extracted parasitics and the fast corner.
 - The testbench on the patched RTL. It was linted only (Verilator
-  ``-Wall``, the same warnings as the A0 RTL at both levels). Note that the
-  model's ``b0`` flag is not set by the bench's ``RFE_B0`` define, so a B0
-  bench run would still expect code 5 for a zero-length access at the
-  region's end.
+  ``-Wall``, the same warnings as the A0 RTL at both levels). The bench's
+  ``RFE_B0`` define sets the model's ``b0`` flag.
 - The B0 sign-off configurations were validated with ``signoff validate``
   only. The files that they name (a B0 synthesis, routed B0 databases and
   GDS, and the B0 slice views) do not exist yet.

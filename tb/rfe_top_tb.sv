@@ -1307,6 +1307,42 @@ module rfe_top_tb;
     queue_segment(item.stream.cut_all());
   endfunction
 
+  // a marker whose head lies in lanes 29 to 31 of a beat, pointer octets into
+  // its FPDU, either whole in its segment or cut by the segment's end after
+  // kept bytes of the next beat, so that its rest opens the next segment
+  function automatic void marker_cut_traffic(rfe_conn item, int unsigned lane, int unsigned kept,
+                                             int unsigned pointer);
+    rfe_stream stream = item.stream;
+    rfe_fpdu fpdus[$];
+    int unsigned offset;
+    int unsigned lead;
+    int cut_before = stream.straddle_segment;
+
+    // room for a filler FPDU ahead of the marker
+    if (to_marker(stream) < pointer + 20) begin
+      fpdus.push_back(write_sized(item, to_marker(stream) + 64));
+      queue_segment(whole_segment(item, fpdus));
+    end
+
+    stream.add(write_sized(item, to_marker(stream) - pointer));
+    stream.add(write_sized(item, pointer + 100));
+    offset = stream.marker_seqs[0] - stream.pending_seq;
+
+    // a short segment first moves the marker's head to the lane
+    lead = (offset - lane) % 32;
+    if (lead > 0) queue_segment(stream.cut(lead));
+    if (kept >= lane - 28) begin
+      queue_segment(stream.cut_all());
+      if (slice_model[stream.slice].last_pointer != 16'(pointer))
+        fail($sformatf("slice %0d: the marker at lane %0d was not checked by the model", stream.slice, lane));
+    end else begin
+      queue_segment(stream.cut(offset - lead - lane + 32 + kept));
+      queue_segment(stream.cut_all());
+      if (stream.straddle_segment == cut_before)
+        fail($sformatf("slice %0d: the marker at lane %0d was not cut by a segment end", stream.slice, lane));
+    end
+  endfunction
+
   // framing: marker places, spills across segments, errors
   task automatic test_framing();
     rfe_conn aligned;
@@ -1329,6 +1365,9 @@ module rfe_top_tb;
     rfe_conn tail_cut[4];
     rfe_conn marker_only[4];
     rfe_conn marker_other[4];
+    rfe_conn marker_cut[4];
+    int unsigned cut_lanes[9] = '{29, 29, 30, 30, 30, 31, 31, 31, 31};
+    int unsigned cut_kept[9] = '{1, 0, 2, 0, 1, 3, 0, 1, 2};
     rfe_fpdu fpdus[$];
     rfe_segment segment;
     int wrong_before;
@@ -1534,6 +1573,27 @@ module rfe_top_tb;
       queue_segment(whole_segment(item, fpdus));
     end
     drain(20000);
+    compare_images();
+    check_sticky();
+
+    // a marker split over two segments is removed but not checked, so the
+    // field keeps the pointer of the whole marker before it
+    step("markers across beats at lanes 29 to 31, whole or cut by the segment's end");
+    for (int s = 0; s < 4; s++) begin
+      rfe_stream stream;
+      marker_cut[s] = open_conn(s, 25, 1, 1);
+      stream = marker_cut[s].stream;
+      stream.phase = {stream.phase[8:2], stream.seq[1:0]};
+      give_region(marker_cut[s], 64 * s + 25, 64'h0000_0400_0000_0000 + 64'h0001_0000_0000 * s +
+                  64'h0010_0000 * 25 + 64'(random.range(0, 4000)), 32'h0008_0000, 1'b1);
+      configure_conn(marker_cut[s]);
+    end
+    wait_upd();
+    foreach (cut_lanes[k]) begin
+      foreach (marker_cut[s]) marker_cut_traffic(marker_cut[s], cut_lanes[k], cut_kept[k], 260 + 8 * k);
+      drain(10000);
+      foreach (marker_cut[s]) check_last_marker(marker_cut[s], 0);
+    end
     compare_images();
     check_sticky();
 
