@@ -649,3 +649,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - LVS: 8 of 8 items pass (wells included)
      - as t29
      - `top route 7 <rfe_top_route_7.rst>`_
+   * - s22
+     - ``rfe_slice``
+     - s17's floorplan placed at a density of 0.46, tree, global routes three ways, stopped in the repair at global route
+     - +13.9 after the tree, -844.4 at global route before setup repair, -458.3 when stopped
+     - -86.7 before setup repair, -69.8 when stopped
+     - -18.3 after the tree (13,306 buffers)
+     - 5 at global route (plain layers)
+     - not run
+     - not read
+     - `slice route 10 <rfe_slice_route_10.rst>`_

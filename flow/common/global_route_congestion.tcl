@@ -36,9 +36,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # design rule repair
-# left out when RFE_GRT_REPAIR_DESIGN is 0. on the global routes it stops the
-# router's incremental reroute with GRT-0183 on u_fpdu_align/_03254_, which
-# must go round a staging SRAM (runs s20 and s21b), and on placement
+# left out when RFE_GRT_REPAIR_DESIGN is 0. after a route by resistance its
+# incremental reroutes stop the router with GRT-0183 (runs s20, s21b and
+# s22, the last with the option cleared for the repair), and on placement
 # parasitics it finds only 6 of the nets that routing lengthens (run s21)
 if {[info exists ::env(RFE_GRT_REPAIR_DESIGN)] && !$::env(RFE_GRT_REPAIR_DESIGN)} {
   proc ::repair_design_helper {} {

@@ -50,6 +50,10 @@ export TAPCELL_TCL = $(SLICE_FLOW)/taps.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 
 # placement
+# cells fill 38% of the core left beside the SRAMs. a density of 0.46
+# spread the CRC and the placement logic into the east channel, but the
+# global routes grew from 1.06 to 1.28 mm and read -844 ps before repair
+# (run s22), so the target stays at 0.56
 export PLACE_DENSITY = 0.56
 # test_mode and scan_en stay free in the flow's constraints, so that every
 # repair reaches their trees
@@ -96,12 +100,15 @@ export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export RFE_CLOCK_LAYERS = M4-M5
-# layers by resistance: the router otherwise kept long nets on M2 and M3
-# while M5 stood at 7% (run s16), and the tree of run s17, routed in a
-# session of its own, read -372 ps with plain layers against -54 ps with
-# this option, before any repair. the router takes its critical nets from
-# timing, which the global route hook sets up first
-export ENABLE_RESISTANCE_AWARE = 1
+# layers by resistance are left out. the tree of run s17 read -54 ps with
+# them against -372 ps without, before any repair, but after a route by
+# resistance every design rule repair stopped the router's incremental
+# reroutes with GRT-0183 (runs s20, s21b, and s22 with the option cleared
+# for the repair), while without them the repair ran (runs s13 to s16).
+# the platform's layer adjustment of 0.25 stays: with 0.45 on M2 and 0.35
+# on M3 the router kept its overflow through 30 rounds and began taking the
+# clock nets' rules off one at a time (run s22)
+export ENABLE_RESISTANCE_AWARE = 0
 # the global router ends on a few gcells of overflow in the CRC (33 in run s2,
 # all of one track, after 30 extra passes, and 1,028 after 10), which the
 # detailed router resolves, so it may pass them on. the kit has no antenna
@@ -115,12 +122,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/../common/global_route_congestion.tc
 # without global routes, and stops on RSZ-0074 with them. so the repair
 # stays in the global route stage
 export SKIP_INCREMENTAL_REPAIR = 0
-# the design rule repair after global routing is left out: its incremental
-# routes stopped the router on GRT-0183 (heap underflow in 3D maze routing,
-# run s20). the hold round on the routed database buffers the nets over the
-# slew limit instead, which run s20b needed on 180 nets, one of them a
-# scan flop on 67 fF in the CRC with 879 ps of slew
-export RFE_GRT_REPAIR_DESIGN = 0
+# the design rule repair after global routing runs, since the routes no
+# longer use layers by resistance (see above)
+export RFE_GRT_REPAIR_DESIGN = 1
 export SKIP_ANTENNA_REPAIR = 1
 # hold misses that the repair leaves are mended on the routed database, with
 # the margin that flat timing across the hierarchy takes from a block's hold

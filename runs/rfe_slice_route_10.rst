@@ -1,0 +1,89 @@
+Slice route 10: lower placement density, and the design rule repair without layers by resistance
+================================================================================================
+
+Run s20b routed the slice with no design rule repair after global routing
+and ended far from timing, on CRC nets routed several times their
+estimated length (slice route 9). Run s22 tried the two changes that its
+record named: a lower placement density, and the repair after global
+routing. Neither served, and run s23 takes the second one alone back to
+s17's placement and tree.
+
+Placement at 0.46
+-----------------
+
+Run s22 starts from s17's floorplan (commit e80927c's RTL) and places at a
+density of 0.46 instead of 0.56, near the 38% that the cells fill of the
+core beside the SRAMs. The maps show each 0.5 um bin in the colour of the
+unit with the most cell area in it (``flow/common/module_map.py``; CRC
+green, FPDU align blue, marker strip purple, placement red, context cache
+yellow, ingress cyan, SRAMs dark). At 0.56 (s17, left) the CRC fills the
+north strip and the east channel between the high staging halves stays
+nearly empty; at 0.46 (s22, right) the CRC reaches further east and the
+placement logic fills the lower half of the east channel.
+
+.. image:: rfe_slice_route_10_s17.png
+   :width: 45%
+
+.. image:: rfe_slice_route_10_s22.png
+   :width: 45%
+
+The placer's own routing estimate hardly moved (weighted congestion 1.14
+against 1.13), and the tree needed more hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree, SS
+     - s17 (0.56)
+     - s22 (0.46)
+   * - setup WNS (ps)
+     - +25.1
+     - +13.9
+   * - hold WNS (ps), hold buffers
+     - -14.3, 9,936
+     - -18.3, 13,306
+
+Global routing, three ways
+--------------------------
+
+With layers by resistance, as s20b, the routes grew from 1,063,511 um to
+1,283,063 um (4 gcells of overflow, M5 at 18.6% against 8.8%). The hook
+cleared the router's resistance setting before the design rule repair,
+since the router's issue report "GRT: Fix edges being skipped from
+rerouting during maze route 3D" ties such failures to the edges that
+layers by resistance split. The repair still stopped, 39,000 nets in:
+
+::
+
+   [ERROR GRT-0183] Net net5381: heap underflow during 3D maze routing.
+
+So the failure follows the routes made by resistance, not the setting
+during the repair. The second try left layers by resistance out and
+reserved more of the lower layers (0.45 on M2, 0.35 on M3, 0.15 on M5) to
+send long nets up. The router kept its overflow through 30 rounds, took
+the non-default rule off the clock root and began 30 more, then off the
+next clock net; it was stopped after 55 minutes.
+
+The third try kept the platform's 0.25 on every layer. It routed 1,282,530
+um with 5 gcells of overflow, and the design rule repair ran through:
+
+::
+
+   [INFO RSZ-0034] Found 602 slew violations.
+   [INFO RSZ-0036] Found 23 capacitance violations.
+   [INFO RSZ-0038] Inserted 1339 buffers in 603 nets.
+
+but the routes then read -844.4 ps at SS, and setup repair had not moved
+past -458.3 ps after 2,000 iterations (TNS from -86.7 to -69.8 ns), in
+the CRC's replicated state (``u_crc32c/t_rep_hi[0]``) and the FPDU align
+rotator. The run was stopped there. The lower density cost a fifth more
+wire on the paths that were already the longest, so the slice places at
+0.56 again.
+
+Run s23
+-------
+
+Run s23 takes s17's placement and tree (the database of s20b before global
+routing) through the global route stage with plain layers and the design
+rule repair (``ENABLE_RESISTANCE_AWARE = 0``, ``RFE_GRT_REPAIR_DESIGN =
+1``), which is the slice's setting now.
