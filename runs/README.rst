@@ -659,3 +659,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `slice route 10 <rfe_slice_route_10.rst>`_
+   * - s23
+     - ``rfe_slice``
+     - s17's tree, global routes on plain layers with the design rule repair, detailed route without the hold round
+     - -276.4 at global route after the design rule repair, -41.8 after setup repair
+     - -35.9 after setup repair
+     - -15.2 against the margin after hold repair at global route
+     - 0 at global route
+     - see slice route 10
+     - not read
+     - `slice route 10 <rfe_slice_route_10.rst>`_

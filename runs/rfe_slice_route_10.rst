@@ -87,3 +87,37 @@ Run s23 takes s17's placement and tree (the database of s20b before global
 routing) through the global route stage with plain layers and the design
 rule repair (``ENABLE_RESISTANCE_AWARE = 0``, ``RFE_GRT_REPAIR_DESIGN =
 1``), which is the slice's setting now.
+
+Its routes came out as s20b's did before layers by resistance were set
+(1,092,381 um, no overflow, M5 at 7.5%), and the stage ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s23 at global routing, SS
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - routes, before repair
+     - not read
+     - not read
+   * - after the design rule repair (232 slew and no capacitance
+       violations, 436 buffers on 232 nets, 56 cells resized)
+     - -276.4 (1,060 endpoints within the 25 ps margin)
+     - not read
+   * - after setup repair (705 buffers, 2,456 cells resized, 36 cloned)
+     - -41.8 (61 endpoints within the margin), worst
+       ``u_crc32c/t_defer_remain[2]``
+     - 3,105 endpoints within the 13 ps margin
+   * - after hold repair (RSZ-0064)
+     - not read
+     - -15.2 against the margin, at ``u_crc32c/p_shift[36]``
+
+The stage took 66 minutes: pin access 5, the router 12, the design rule
+repair 2, setup and hold repair most of the rest. Against s20b, whose
+routes by resistance read +25.1 ps after setup repair with no design rule
+repair, s23 stands 67 ps worse on setup but leaves no net over the slew
+limit on the global routes. Its detailed route was started on 12 threads
+with the hold round of the route stage left out
+(``POST_DETAIL_ROUTE_TCL`` empty on the command line), so that the routed
+database is written before the round.
+
