@@ -653,7 +653,7 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - ``rfe_slice``
      - s17's floorplan placed at a density of 0.46, tree, global routes three ways, stopped in the repair at global route
      - +13.9 after the tree, -844.4 at global route before setup repair, -458.3 when stopped
-     - -86.7 before setup repair, -69.8 when stopped
+     - endpoint TNS -128.6 before setup repair, -75.1 when stopped
      - -18.3 after the tree (13,306 buffers)
      - 5 at global route (plain layers)
      - not run
@@ -663,7 +663,7 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - ``rfe_slice``
      - s17's tree, global routes on plain layers with the design rule repair, detailed route without the hold round
      - -276.4 at global route after the design rule repair, -41.8 after setup repair
-     - -35.9 after setup repair
+     - endpoint TNS -0.30 after setup repair
      - -15.2 against the margin after hold repair at global route
      - 0 at global route
      - see slice route 10

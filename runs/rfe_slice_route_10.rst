@@ -74,7 +74,7 @@ um with 5 gcells of overflow, and the design rule repair ran through:
    [INFO RSZ-0038] Inserted 1339 buffers in 603 nets.
 
 but the routes then read -844.4 ps at SS, and setup repair had not moved
-past -458.3 ps after 2,000 iterations (TNS from -86.7 to -69.8 ns), in
+past -458.3 ps after 2,000 iterations (endpoint TNS from -128.6 to -75.1 ns), in
 the CRC's replicated state (``u_crc32c/t_rep_hi[0]``) and the FPDU align
 rotator. The run was stopped there. The lower density cost a fifth more
 wire on the paths that were already the longest, so the slice places at
