@@ -14,7 +14,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: routed -92.0 ps (s13, 9fb2562, sign-off), -55.3 ps in s11, -50.7 ps at global route before its hold repair (s14, e80927c), +25.1 ps after the tree and -2.27 ps after setup repair at global route in a session outside the flow (s17, e80927c); top: placed -37.1 ps (t19, f396cba), -39.3 ps after the tree and -259.8 ps at global route without repair (t26, 89e2468), -92.6 ps after the tree (t27, e599c8f), -128.6 ps after the tree with bank fences (t28, 685b514), -71.4 ps after the tree with the fences ended before it (t29, 685b514), -84.0 ps after the tree with the registers balanced (t30, e80927c), -71.4 ps after the tree with the clock pin buffer and trimmed taps (t33, e80927c); slice: +25.1 ps after setup repair at global route, -440.0 ps routed before the hold and slew round and -689.4 ps after it (s20b, e80927c) |
+| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: routed -92.0 ps (s13, 9fb2562, sign-off), -55.3 ps in s11, -50.7 ps at global route before its hold repair (s14, e80927c), +25.1 ps after the tree and -2.27 ps after setup repair at global route in a session outside the flow (s17, e80927c), -41.8 ps after setup repair at global route on plain layers with the design rule repair (s23, e80927c); top: placed -37.1 ps (t19, f396cba), -39.3 ps after the tree and -259.8 ps at global route without repair (t26, 89e2468), -92.6 ps after the tree (t27, e599c8f), -128.6 ps after the tree with bank fences (t28, 685b514), -71.4 ps after the tree with the fences ended before it (t29, 685b514), -84.0 ps after the tree with the registers balanced (t30, e80927c), -71.4 ps after the tree with the clock pin buffer and trimmed taps (t33, e80927c); slice: +25.1 ps after setup repair at global route, -440.0 ps routed before the hold and slew round and -689.4 ps after it (s20b, e80927c) |
 | hold at SS and FF, 8 ps uncertainty | met | slice met, +3.7 ps (s13, sign-off); top -14.8 ps after the tree, -108 ps at global route without repair (t26), and -199.6 ps after the tree with bank fences (t28), -108.0 ps after the tree without them (t29), -36.8 ps after the tree with the registers balanced (t30) |
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
 | port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11, sign-off) |
