@@ -661,11 +661,11 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - `slice route 10 <rfe_slice_route_10.rst>`_
    * - s23
      - ``rfe_slice``
-     - s17's tree, global routes on plain layers with the design rule repair, detailed route without the hold round
-     - -276.4 at global route after the design rule repair, -41.8 after setup repair
-     - endpoint TNS -0.30 after setup repair
-     - -15.2 against the margin after hold repair at global route
+     - s17's tree, global routes on plain layers with the design rule repair, routed and finished without the hold round
+     - -276.4 at global route after the design rule repair, -41.8 after setup repair, -378.7 final (extracted; -22.9 at FF)
+     - endpoint TNS -0.30 after setup repair, -39.4 final
+     - -15.2 against the margin after hold repair at global route, +5.0 final (-6.5 at FF, 106 endpoints)
      - 0 at global route
-     - see slice route 10
+     - 0 after detailed routing
      - not read
      - `slice route 10 <rfe_slice_route_10.rst>`_

@@ -121,3 +121,65 @@ with the hold round of the route stage left out
 (``POST_DETAIL_ROUTE_TCL`` empty on the command line), so that the routed
 database is written before the round.
 
+Detailed routing and the final database
+---------------------------------------
+
+On 12 threads the detailed router took 49 minutes and peaked at 46.8 GB,
+within 0.2 GB of the machine, so the slice's route stays on 8 to 10
+threads. It began with 53,042 violations after its first pass (s20b:
+48,023) and ended with none. The flow's final stage then wrote the
+database, parasitics and GDS, without the hold round. A timing session of
+its own for each corner on ``6_final.odb`` and ``6_final.spef`` read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s23, final, extracted, no hold round
+     - SS
+     - FF
+   * - setup WNS (ps)
+     - -378.7 (439 endpoints, TNS -39.4 ns)
+     - -22.9 (12 endpoints)
+   * - hold WNS (ps)
+     - +5.0
+     - -6.5 (106 endpoints)
+   * - pins over the slew or capacitance limit
+     - 386
+     - 326
+
+So the routed slice loses 337 ps against its global routes, where s13 lost
+75 ps. The worst path shows both causes:
+
+::
+
+                      468.8  468.8   clock network delay (propagated)
+     7   16.4  212.1  150.1  618.9 ^ u_crc32c/tp_data[144]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    12   75.5  132.0   56.8  705.4 v place10635/Y (BUFx3_ASAP7_75t_L)
+     2    2.0   57.2  607.4 1312.9 v u_crc32c/_44655_/Y (AND2x2_ASAP7_75t_R)
+    ...
+                      351.4 1292.4   clock network delay (propagated)
+                            -378.7   slack (VIOLATED)
+
+A placement buffer drives 75.5 fF on 12 loads, and its wire to one AND2
+takes about 550 ps, so the CRC's routes again run far longer than the
+global routes that the design rule repair judged. And the launching
+register's clock arrives 117 ps after the capturing one's, of which the
+5% derate on either side explains about 40 ps, where the tree had
+balanced the slice's leaves to 24 ps at SS (run s17): the clock nets,
+routed on M4 and M5, came out unequal once routed in detail. Neither is
+mended by the hold round that s23 left out.
+
+Next
+----
+
+- Measure the clock arrival of every register on the routed slice against
+  the tree's, to find which of s17's leaf balancing buffers the detailed
+  routes undo, and route the clock nets ahead of the signals with their
+  non-default rule.
+- Find where the CRC's routes detour in the detailed route (the
+  congestion of the detailed router in the CRC channel), and keep those
+  cells apart there, with padding or a partial blockage, rather than with a
+  lower density everywhere.
+
+Not run on s23: the hold round, sign-off, the slice's views, B0.
+
