@@ -166,8 +166,13 @@ global routes that the design rule repair judged. And the launching
 register's clock arrives 117 ps after the capturing one's, of which the
 5% derate on either side explains about 40 ps, where the tree had
 balanced the slice's leaves to 24 ps at SS (run s17): the clock nets,
-routed on M4 and M5, came out unequal once routed in detail. Neither is
-mended by the hold round that s23 left out.
+routed on M4 and M5, came out unequal once routed in detail. The
+project's clock check on the final database (``make check-clock-slice``
+with s23's parasitics) reads the registers' insertion from 358.3 to
+486.2 ps at SS and 198.9 to 300.5 ps at FF, a spread of 128 ps, as s13's
+was (324.8 to 439.2 ps), and the port registers within -33.4 and +58.8 ps
+of their mean. Neither cause is mended by the hold round that s23 left
+out.
 
 Next
 ----
