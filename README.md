@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
 
-Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, the bench on its final netlist, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement, routing and its share of IR drop (0.20%), and the project's scan shift and clock checks; it misses setup by 92 ps, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Half of its setup misses lay between a gated and a free register, whose clock trees shared no buffer, so the 5% derate fell on each whole insertion. Run s14 (RTL of commit e80927c) feeds the free registers' leaves from the gate tree, registers the CRC tracker's drop decision and places 3% of spares; it was taken to global routing, where it reads worse than s13 before hold repair, and was not routed (runs/rfe_slice_route_6.rst). Runs s15 to s18 balance the slice's clock leaves with delay buffers (24 ps of spread at SS instead of 95), merge every register leaf into the gate tree, give each split clock gate's enable a buffer tree and route by resistance; s17 reads +25.1 ps after the tree, and its tree routed by resistance in a session of its own read -54.0 ps and -2.27 ps after setup repair, but the flow's own global route stage read -346 to -729 ps on the same kind of database, because it routed before the constraints of the built tree were read and the clocks propagated (runs/rfe_slice_route_7.rst). With that done first, run s20b's global routes read -82.7 ps and +25.1 ps after setup repair, and it was routed with no violation; but the design rule repair was left out, since it stopped the router on GRT-0183 in run s20, so a CRC scan flop drove 67 fF with 879 ps of slew and the routed slice read -440 ps before its hold and slew round (runs/rfe_slice_route_8.rst). That round, run again from disk, finished with 3,459 routing violations and -689.4 ps at SS, because its buffers at the drivers cannot mend routes in the CRC channel that detour to seven times their estimated capacitance; s13 stays the best routed slice (runs/rfe_slice_route_9.rst). Run s22 placed the slice at a density of 0.46, which lengthened its global routes by a fifth (-844 ps before repair), and showed that the design rule repair stops on GRT-0183 after any route made by resistance; run s23 routes s17's tree on plain layers, where the repair runs, and read -41.8 ps after setup repair at global route but -378.7 ps once routed in detail and extracted, on CRC nets routed far longer than their global routes and on 117 ps of clock skew that the routed tree gained (runs/rfe_slice_route_10.rst). The top of run t29 was built on s13's final views with the bank fences ended before the tree and the same leaf merge; it was routed with no violation after 44 passes, without repair after global routing or the hold round, and its sign-off has been run in parts: it passes DRC, routing, the grid, power, its share of IR drop (0.50% on VDD, 0.64% on VSS), the bench on its netlist, equivalence, crossings and structure, and misses setup (-325.7 ps), hold (-107.0 ps), slew, port skew, clock slew and the LVS well check, which knows the slice's LVT taps only when the top places the same master: a copy of t29 with its taps swapped to it passes every LVS item (run t29w), and the top's flow now places it (runs/rfe_top_route_4.rst, runs/rfe_top_route_7.rst). Scan shift passes through every chain of t29 and s13, and flat timing across them misses as the top does. Run t30 balances the top's registers too (hold after the tree -36.8 ps against -108.0 ps) and shows why the slices' clocks drift from the top's: their trunks start on the clock port's net, whose load grew after the taps were aimed (runs/rfe_top_route_5.rst). Runs t31 and t33 put one buffer at the top's clock pin and trim each tap with delay buffers, which brings the slice pins within 6 ps of their wanted time with placement parasitics; t33's global routes read -377.6 ps before repair, and it was stopped there (runs/rfe_top_route_6.rst). No B0 layout exists yet: the slice's B0 change passes its cell and connection checks on the routed s13, but its detailed route routes the whole slice again; alone on the machine with 14 threads it went past 47 GB and was killed at 30% of its first pass (runs/b0_trial.rst).
+Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, the bench on its final netlist, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement, routing and its share of IR drop (0.20%), and the project's scan shift and clock checks; it misses setup by 92 ps, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Half of its setup misses lay between a gated and a free register, whose clock trees shared no buffer, so the 5% derate fell on each whole insertion. Run s14 (RTL of commit e80927c) feeds the free registers' leaves from the gate tree, registers the CRC tracker's drop decision and places 3% of spares; it was taken to global routing, where it reads worse than s13 before hold repair, and was not routed (runs/rfe_slice_route_6.rst). Runs s15 to s18 balance the slice's clock leaves with delay buffers (24 ps of spread at SS instead of 95), merge every register leaf into the gate tree, give each split clock gate's enable a buffer tree and route by resistance; s17 reads +25.1 ps after the tree, and its tree routed by resistance in a session of its own read -54.0 ps and -2.27 ps after setup repair, but the flow's own global route stage read -346 to -729 ps on the same kind of database, because it routed before the constraints of the built tree were read and the clocks propagated (runs/rfe_slice_route_7.rst). With that done first, run s20b's global routes read -82.7 ps and +25.1 ps after setup repair, and it was routed with no violation; but the design rule repair was left out, since it stopped the router on GRT-0183 in run s20, so a CRC scan flop drove 67 fF with 879 ps of slew and the routed slice read -440 ps before its hold and slew round (runs/rfe_slice_route_8.rst). That round, run again from disk, finished with 3,459 routing violations and -689.4 ps at SS, because its buffers at the drivers cannot mend routes in the CRC channel that detour to seven times their estimated capacitance; s13 stays the best routed slice (runs/rfe_slice_route_9.rst). Run s22 placed the slice at a density of 0.46, which lengthened its global routes by a fifth (-844 ps before repair), and showed that the design rule repair stops on GRT-0183 after any route made by resistance; run s23 routes s17's tree on plain layers, where the repair runs, and read -41.8 ps after setup repair at global route but -378.7 ps once routed in detail and extracted, on CRC nets routed far longer than their global routes and on 117 ps of launch-to-capture clock skew on the worst path (runs/rfe_slice_route_10.rst). The top of run t29 was built on s13's final views with the bank fences ended before the tree and the same leaf merge; it was routed with no violation after 44 passes, without repair after global routing or the hold round, and its sign-off has been run in parts: it passes DRC, routing, the grid, power, its share of IR drop (0.50% on VDD, 0.64% on VSS), the bench on its netlist, equivalence, crossings and structure, and misses setup (-325.7 ps), hold (-107.0 ps), slew, port skew, clock slew and the LVS well check, which knows the slice's LVT taps only when the top places the same master: a copy of t29 with its taps swapped to it passes every LVS item (run t29w), and the top's flow now places it (runs/rfe_top_route_4.rst, runs/rfe_top_route_7.rst). Scan shift passes through every chain of t29 and s13, and flat timing across them misses as the top does. Run t30 balances the top's registers too (hold after the tree -36.8 ps against -108.0 ps) and shows why the slices' clocks drift from the top's: their trunks start on the clock port's net, whose load grew after the taps were aimed (runs/rfe_top_route_5.rst). Runs t31 and t33 put one buffer at the top's clock pin and trim each tap with delay buffers, which brings the slice pins within 6 ps of their wanted time with placement parasitics; t33's global routes read -377.6 ps before repair, and it was stopped there (runs/rfe_top_route_6.rst). No B0 layout exists yet: the slice's B0 change passes its cell and connection checks on the routed s13, but its detailed route routes the whole slice again; alone on the machine with 14 threads it went past 47 GB and was killed at 30% of its first pass (runs/b0_trial.rst).
 
 ## Targets
 
