@@ -25,6 +25,11 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+if {[info exists ::env(RFE_GRT_LAYER_ADJUSTMENT)]} {
+  foreach {layer adjustment} $::env(RFE_GRT_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(RFE_CLOCK_LAYERS)
 global_route -start_incremental
 set changed_nets {}

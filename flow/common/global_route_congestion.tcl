@@ -16,6 +16,18 @@ proc ::global_route {args} {
 # they are kept on the level's upper layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(RFE_CLOCK_LAYERS)
 
+# layer adjustment
+# the platform keeps back a quarter of every layer. in the slice the CRC's
+# rows ran out of horizontal tracks, and the routes after repair went up to
+# 200 um round them (run s23). keeping back a tenth of M4 and M5 instead
+# took the same repaired netlist from -163.4 ps to -40.9 ps on fresh routes,
+# with no overflow and M4 at 28% (trial on run s23's database)
+if {[info exists ::env(RFE_GRT_LAYER_ADJUSTMENT)]} {
+  foreach {layer adjustment} $::env(RFE_GRT_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # repair margins
 # the margins serve placement and the tree. the repair after global routing
 # works on routed estimates and keeps none: with 20% it buffered 561 nets,

@@ -116,6 +116,10 @@ export ENABLE_RESISTANCE_AWARE = 0
 # parasitics that follow it (EST-0005), so none is run there
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/../common/global_route_congestion.tcl
+# a tenth of M4 and M5 kept back instead of the platform's quarter, and
+# every net routed again after repair (both explained in the hooks)
+export RFE_GRT_LAYER_ADJUSTMENT = M4 0.10 M5 0.10
+export POST_GLOBAL_ROUTE_TCL = $(RFE_ROOT)/flow/common/global_route_again.tcl
 # repair after global routing takes about 50 minutes (run s2). run s7 left
 # it out and read -190 ps once routed, and the resizer cannot repair the
 # routed database in place: it crashes in the global router's callback

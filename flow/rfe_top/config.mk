@@ -120,14 +120,20 @@ export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export RFE_CLOCK_LAYERS = M5-M7
-# layers by resistance, as in the slice
-export ENABLE_RESISTANCE_AWARE = 1
+# layers by resistance are left out, as in the slice, since a design rule
+# repair after a route by resistance stops on GRT-0183
+export ENABLE_RESISTANCE_AWARE = 0
 # overflow and antennas as in the slice. ten rounds of rip-up left 4,666
 # gcells over by one to five tracks each, spread over the strip below the
 # slices (run t33), so the router gets the slice's thirty, which left 1,237
 # (run t35)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(RFE_ROOT)/flow/common/global_route_congestion.tcl
+# a tenth of M4 to M7 kept back instead of the platform's quarter, since
+# the overflow of run t35 lay on M6 (1,043 gcells) and M4 (163), and every
+# net routed again after repair (both explained in the hooks)
+export RFE_GRT_LAYER_ADJUSTMENT = M4 0.10 M5 0.10 M6 0.10 M7 0.10
+export POST_GLOBAL_ROUTE_TCL = $(RFE_ROOT)/flow/common/global_route_again.tcl
 # repaired after global routing, as in the slice, since the routed database
 # cannot be repaired in place. run t26 went to detailed routing without it
 export SKIP_INCREMENTAL_REPAIR = 0
