@@ -57,3 +57,16 @@ if {[info exists ::env(RFE_GRT_REPAIR_DESIGN)] && !$::env(RFE_GRT_REPAIR_DESIGN)
     puts "repair_design left out (RFE_GRT_REPAIR_DESIGN = 0)"
   }
 }
+
+# long wires
+# the extracted slew of a long net grows with its resistance as well as its
+# capacitance, so nets that met the limit on these estimates missed it once
+# routed: one BUFx24 on 75 split gate test enables over 290 um of wire read
+# 510 ps (run s24). the design rule repair therefore also splits every wire
+# longer than RFE_GRT_MAX_WIRE_LENGTH
+if {[info exists ::env(RFE_GRT_MAX_WIRE_LENGTH)] &&
+    !([info exists ::env(RFE_GRT_REPAIR_DESIGN)] && !$::env(RFE_GRT_REPAIR_DESIGN))} {
+  proc ::repair_design_helper {} {
+    log_cmd repair_design -verbose -max_wire_length $::env(RFE_GRT_MAX_WIRE_LENGTH)
+  }
+}

@@ -60,7 +60,7 @@ export PLACE_DENSITY = 0.56
 export RFE_FREE_TEST_CONTROLS = 1
 # ports are buffered in the hook, once the scan chains reach their ports
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(RFE_ROOT)/flow/common/hold_test_controls.tcl
+export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
 export SCAN_CHAINS = 8
 # spares are placed at 3% of the placed cell area, since the tree, repair
@@ -129,6 +129,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # the design rule repair after global routing runs, since the routes no
 # longer use layers by resistance (see above)
 export RFE_GRT_REPAIR_DESIGN = 1
+# wires longer than this are split by the design rule repair after global
+# routing, since their extracted slew outgrew the estimate (run s24)
+export RFE_GRT_MAX_WIRE_LENGTH = 150
 export SKIP_ANTENNA_REPAIR = 1
 # hold misses that the repair leaves are mended on the routed database, with
 # the margin that flat timing across the hierarchy takes from a block's hold
