@@ -235,3 +235,63 @@ margin (59 nets), and the extracted wires came out slower.
 The project's own checks on s24: SLVT 14.9% (pass), spares 2.57% in 243
 clusters, 1.99 times as dense beside the CRC (pass), clock insertion and
 port registers as above (pass).
+
+Run s25: a fence round the tracker
+----------------------------------
+
+Run s25 placed s24's netlist again with the tracker in an exclusive
+region until the tree: the 197 ``t_`` and ``m_wb`` registers, the 4,966
+cells of their input cone back to registers (nets from ports or with more
+than 64 loads left out) and the 1,111 table registers whose every load
+lies in that cone, 946 um2 in a fence of 47.3 x 44.5 um in the north band
+over the context SRAM's side. The maps show s24 (left) and s25 (right);
+the fence is the dense block of CRC cells at the upper left.
+
+.. image:: rfe_slice_route_11_s24.png
+   :width: 45%
+
+.. image:: rfe_slice_route_11_s25.png
+   :width: 45%
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS
+     - s24
+     - s25
+   * - tracker registers placed (x, um)
+     - 49.2 to 184.5
+     - 49.9 to 85.7
+   * - placed setup WNS, TNS (ideal clocks)
+     - -24.4 ps, -307.7 ns
+     - -29.0 ps, -352.4 ns
+   * - remainder loop placed (``t_remain``)
+     - -24.4 ps
+     - -4.8 ps
+   * - after the tree: setup WNS, hold WNS, hold buffers
+     - +25.1 ps, -14.3 ps, 9,936
+     - +23.5 ps, -18.7 ps, 12,803
+   * - first global route: wire, overflow
+     - 1,036,014 um, 0
+     - 1,444,911 um, 47 gcells (M4 39)
+
+The fence shortened the loop, but the tracker reads 512 data bits from
+registers spread across the band and its tables are loaded from the
+CRC's earlier stage, so every one of those nets now converges on one
+corner: the router needed 39% more wire, M3 rose from 35% to 52% and M5
+from 5% to 21%, and overflow remained after 30 rounds. The run was
+stopped there, in the design rule repair, and the fence was taken out of
+the flow.
+
+Wire length in the design rule repair
+-------------------------------------
+
+The repair after global routing now also splits every wire longer than
+150 um (``RFE_GRT_MAX_WIRE_LENGTH``), for the slew misses of s24. Run s26
+takes s24's tree through the global route stage with it. It is not yet
+routed in detail.
+
+Not run
+-------
+
+s24's hold and slew round, the detailed route of s26, B0.

@@ -60,7 +60,7 @@ export PLACE_DENSITY = 0.56
 export RFE_FREE_TEST_CONTROLS = 1
 # ports are buffered in the hook, once the scan chains reach their ports
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/pre_global_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(RFE_ROOT)/flow/common/hold_test_controls.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
 export SCAN_CHAINS = 8
 # spares are placed at 3% of the placed cell area, since the tree, repair
