@@ -15,7 +15,7 @@ proc rfe_report_routes {label} {
 
 rfe_report_routes "as repaired"
 
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_again.rpt
 rfe_report_routes "routed again"
 
 repair_timing_helper
@@ -24,7 +24,7 @@ detailed_placement
 global_route -end_incremental
 rfe_report_routes "repaired again"
 
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_last.rpt
 rfe_report_routes "routed a last time"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 write_guides $::env(RESULTS_DIR)/route.guide

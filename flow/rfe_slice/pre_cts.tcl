@@ -3,27 +3,6 @@
 # default clock estimate
 set_wire_rc -clock -layer M5
 
-# tracker fence
-# it holds the tracker together through placement only, so that the tree,
-# repair and hold buffers, which join no group, are legalized beside their
-# loads
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  if {[$group getName] ne "tracker_group"} {
-    continue
-  }
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  if {[$region getName] eq "tracker_region"} {
-    odb::dbRegion_destroy $region
-  }
-}
-puts "rfe: [llength [$block getRegions]] placement regions left"
-
 source [file join [file dirname [info script]] .. common clock_gate_split.tcl]
 
 # SRAM clock pins
