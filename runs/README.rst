@@ -669,3 +669,43 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - 0 after detailed routing
      - not read
      - `slice route 10 <rfe_slice_route_10.rst>`_
+   * - s24
+     - ``rfe_slice``
+     - s17's tree, M4 and M5 adjusted to 0.10, every net routed again after repair, routed and finished without the hold round; whole signoff run
+     - -49.0 at global route, -150.8 final (extracted; +146.8 at FF)
+     - -0.36 at global route, -5.67 final
+     - +1.8 at global route, -13.4 final at SS (4 inputs), +2.6 at FF
+     - 0 at global route
+     - 0 after detailed routing; signoff DRC not finished
+     - 17,758 with spares
+     - `slice route 11 <rfe_slice_route_11.rst>`_
+   * - s25
+     - ``rfe_slice``
+     - s24's netlist placed with the CRC tracker fenced, tree, stopped in the design rule repair at global route
+     - -29.0 placed (ideal clocks), +23.5 after the tree
+     - -352.4 placed
+     - -18.7 after the tree (12,803 buffers)
+     - 47 at global route, 1,444,911 um of wire
+     - not run
+     - not read
+     - `slice route 11 <rfe_slice_route_11.rst>`_
+   * - s26
+     - ``rfe_slice``
+     - s24's tree through global routing with wires over 150 um split in the design rule repair
+     - +15.3 on the incremental routes after the second repair, -110.4 on the last full route
+     - -3.34 on the last full route
+     - -21.1 on the last full route
+     - 0 at global route, 1,065,851 um
+     - not run
+     - not read
+     - `slice route 11 <rfe_slice_route_11.rst>`_
+   * - t36
+     - ``rfe_top``
+     - t35's placement and tree on s20b's views, LVT taps, M4 to M7 adjusted to 0.10, plain layers, stopped in the hold repair at global route
+     - -318.3 before setup repair, -131.7 after it
+     - not read
+     - not read
+     - 0 at global route (t35: 1,237), 1,957,554 um
+     - not run
+     - not read
+     - `slice route 11 <rfe_slice_route_11.rst>`_
