@@ -288,10 +288,49 @@ Wire length in the design rule repair
 
 The repair after global routing now also splits every wire longer than
 150 um (``RFE_GRT_MAX_WIRE_LENGTH``), for the slew misses of s24. Run s26
-takes s24's tree through the global route stage with it. It is not yet
-routed in detail.
+takes s24's tree through the global route stage with it (51 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - s26 global routes, SS
+     - setup WNS
+     - TNS
+     - hold WNS
+   * - every net routed again after the flow's repair
+     - -48.1 ps
+     - not read
+     - -3.4 ps
+   * - repaired again, incremental routes
+     - +15.3 ps
+     - 0
+     - +12.9 ps
+   * - every net routed a last time (1,065,851 um)
+     - -110.4 ps
+     - -3.34 ns
+     - -21.1 ps
+
+The last full route lost 125 ps against the repaired routes that it
+replaced, so a full route after repair is not reliably better than the
+incremental routes, which are timed on their own wires. The routes after
+repair now end with the second repair and its incremental routes. s26
+was not routed in detail.
+
+The signoff run of s24
+----------------------
+
+The whole signoff run of s24 passed lock, structure, placement, design,
+crossings, LVS (7 of 7 items), equivalence (6 of 6), parasitics, corners,
+grid, bench (15 of 15), exceptions, constrained and sdc, and failed
+clocks (port registers up to 59.0 ps from their mean at SS against
+47.05 ps, one spare flop's clock pin at 117.9 ps of slew at TT against
+60 ps), size (94,200 cells), slew (440 to 561 pins) and setup (-150.8 ps).
+The session ended before its DRC, IR drop, power, gate-level and goal
+items reported, and the machine's build folder was not kept, so they
+were not read.
 
 Not run
 -------
 
-s24's hold and slew round, the detailed route of s26, B0.
+s24's hold and slew round, the detailed route of s26, the end of t36's
+global route stage, B0.

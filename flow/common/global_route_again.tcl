@@ -2,9 +2,11 @@
 # the flow's incremental routes after repair route only the nets of moved and
 # inserted cells, around the others, and in the slice some went 200 um out of
 # their way: run s23 read -41.8 ps at the end of repair and -381.6 ps on the
-# routes it wrote. so every net is routed again here, the timing is repaired
-# once more on those routes, and every net is routed a last time, so that the
-# detailed router follows routes made all at once
+# routes it wrote. so every net is routed again here and the timing is
+# repaired once more on those routes. the few nets that this repair touches
+# are routed incrementally and the result is timed on the routes themselves.
+# a further full route is not made, because in run s26 it read -110.4 ps
+# where the repaired routes read +15.3 ps
 proc rfe_report_routes {label} {
   estimate_parasitics -global_routing
   puts "global routes $label"
@@ -23,8 +25,5 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 rfe_report_routes "repaired again"
-
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_last.rpt
-rfe_report_routes "routed a last time"
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 write_guides $::env(RESULTS_DIR)/route.guide
