@@ -30,7 +30,9 @@ title and section. The CRC32C is the one defined for iSCSI digests.
   marker inside it, in stream order (Marker PDU Aligned Framing for TCP
   Specification, section 4.4). A marker that belongs to the FPDU because it
   stands right before its ULPDU_Length is covered too, so that FPDU's CRC
-  starts with the 4 marker bytes.
+  starts with the 4 marker bytes. A marker between the pad and the CRC field
+  lies inside the FPDU and is covered. Only a marker among the CRC bytes is
+  not covered.
 * The CRC is CRC32C with the generator 0x11EDC6F41, the register preset to all
   ones and the result complemented (Internet Small Computer System Interface
   (iSCSI) Protocol (Consolidated) (RFC 7143), section 13.1). In the usual
@@ -64,7 +66,8 @@ title and section. The CRC32C is the one defined for iSCSI digests.
   of a message carries the message's MSN, and the last one has L = 1 (Direct
   Data Placement over Reliable Transports, section 4.3). The slice checks
   queue 0 only. While the expected MSN is known, an FPDU of queue 0 whose MSN
-  differs from it is an MSN error, and one with L = 1 advances it by one. Queues 1
+  differs from it is an MSN error, and one with L = 1 advances it by one. After
+  an MSN error the expected MSN is free until field 1 is written. Queues 1
   and 2 are not checked.
 * A DDP message may have no payload. It is then exactly one DDP segment with
   L = 1 (Direct Data Placement over Reliable Transports, section 5.2). A tagged
@@ -143,7 +146,10 @@ written to the slice's receive ring as soon as its segment ends, with a kind 3
 notification, and the piece that ends it carries the CRC verdict. No unverified
 byte reaches a tagged buffer, and no staging space waits for a later segment,
 so the ring cannot fill with held data. The host copies a spilled FPDU once its
-last piece is good. Because a spilled header is not parsed, the connection's
+last piece is good. A spilled FPDU whose CRC fails gives no kind 4
+notification. Its last kind 3 notification carries status 1, and its
+connection goes to the error state.
+Because a spilled header is not parsed, the connection's
 expected MSN becomes unknown, and the next parsed untagged FPDU of queue 0 sets
 it again without a check.
 
@@ -167,14 +173,17 @@ notification with status 5. A Send with Invalidate whose invalidation is
 refused places nothing and gives a kind 4 notification with status 4 and the
 lookup code. After a header, MSN or CRC error, the later FPDUs of the same segment are
 dropped without notification. A refused lookup is not a connection error: it
-drops only its own FPDU, and the connection goes on. Fields that a kind 4 notification does not use are free,
+drops only its own FPDU, and the connection goes on. An FPDU with several
+errors reports the first of CRC, header, MSN and lookup error, in that order.
+``sts`` bit 0 is strobed for every CRC verdict that fails, and bits 1 to 3 for
+the status that is reported.
+Fields that a kind 4 notification does not use are free,
 except the reserved bits, which are 0.
 
 A write of the control word clears ``perr`` and leaves the expected MSN and
 ``msn_known`` alone, and a write of field 1 sets ``msn_known``. Every RW
 register resets to 0 on ``rst_n``, except ``RING_SIZE``, which resets to 7, its
-smallest legal value. A marker that falls among the CRC bytes of
-an FPDU is not covered by that FPDU's CRC. Every W beat carries at least one
+smallest legal value. Every W beat carries at least one
 strobe, and the strobes of a burst form one contiguous run.
 
 Ingress keeps one beat inside a segment even when the back end takes an extra
@@ -570,6 +579,9 @@ Run completions and run starts reach the notification path through a
 register. A write error counts toward the oldest waiting event whose runs
 are not all complete, or else toward the next event to arrive, so a write
 port never waits on the notification path.
+
+A write error sets status 6 only in a notification whose status is 0, and
+leaves any other status as it is.
 
 Where requests meet
 -------------------
