@@ -385,6 +385,10 @@ memory from the run's notification (``ring_offset`` and ``length``), not from
 ``RING_WR``. ``RING_SIZE`` and ``RING_BASE_*`` must not be changed while a ring
 run is outstanding.
 
+A write of ``RING_SIZE`` or ``RING_BASE_*`` leaves ``RING_WR`` and ``RING_RD`` as
+they are. ``RING_SIZE`` may be made smaller only while both pointers lie below
+the new size.
+
 ``ID`` and ``STATUS`` are answered in ``pclk`` by the APB bridge, so they can be
 read while the ``clk`` domain is in reset or clearing. Every other access made
 then ends at once with PSLVERR.
@@ -409,7 +413,7 @@ pipeline and before any segment of ``c`` accepted after it.
      - 31:0
      - next expected MSN of queue 0
    * - 2 state
-     - 1:0 framing state, 2 error, 3 MSN known (read only)
+     - 1:0 framing state, 2 connection error flag ``perr``, 3 MSN known (read only)
      - writes ignored
    * - 3 last marker
      - 15:0 FPDU pointer of the last marker checked, 16 disagreement seen (read only, cleared by the read)
@@ -439,7 +443,8 @@ Status strobes (``sts``)
    * - 4
      - FPDU spilled to the ring
    * - 5
-     - context cache miss
+     - context cache miss of a segment. A configuration request that fills an
+       entry gives no strobe
    * - 6
      - segment dropped on a connection that is not enabled or in error
    * - 7
