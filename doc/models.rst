@@ -230,8 +230,10 @@ The models need these rules, which the specification must state:
    flight, and it never saturates.
 #. A configuration write waits in the lookup stage until no segment of its
    connection is in flight, and the stage takes no lookup while it waits.
-#. A configuration write and the first beat of a segment accepted in the same
-   cycle are applied in that order.
+#. ``ing_tready`` is low in the cycle of every ``cfg_*`` transfer, so a
+   configuration request is applied after every segment of its connection
+   accepted before it and before every later one. The model also offers a
+   write and a first beat in one cycle, and applies the write first.
 #. A miss with every entry pinned waits for a release. This cannot deadlock,
    because releases never wait for ingress.
 #. A value that a stage writes in one cycle is seen by every stage from the

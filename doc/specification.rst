@@ -605,7 +605,10 @@ Where requests meet
        order in which the bank grants the two. When neither meets a conflict
        or a fence, the lookup sees the new entry if its E1 comes 4 or more
        cycles after the ``upd_*`` transfer and the old one if its E1 comes 4
-       or more cycles before it. In between the order is free.
+       or more cycles before it. In between the order is free. While
+       invalidations wait to be cleared or for their fence, a table write
+       waits too. It takes effect only once none is left, and the 4-cycle
+       window then counts from the completion of the last one.
    * - table entry
      - an invalidation (``upd_*`` op 1 or Send with Invalidate) and a lookup
        of the same entry in flight
@@ -629,9 +632,9 @@ Where requests meet
        free, and the other fails with code 1.
    * - context entry
      - a configuration request and a segment of the same connection
-     - the request is applied after every segment of the connection whose
-       first beat was accepted before or in the cycle of the ``cfg_*``
-       transfer, and before every later one
+     - ``ing_tready`` is low in the cycle of every ``cfg_*`` transfer, so the
+       request is applied after every segment of the connection accepted
+       before it and before every later one
    * - context cache
      - a segment of a new connection while every entry is pinned
      - ``ing_tready`` stays low until a segment releases its entry
