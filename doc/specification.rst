@@ -106,13 +106,14 @@ Stages, in the order a beat passes them:
    segment it takes one more cycle.
 6. ``rfe_ddp_parse`` decodes the header, checks the MSN of queue 0 and issues
    the steering-tag lookup of a tagged FPDU as soon as the header is complete.
-   The invalidation of a Send with Invalidate is issued by ``rfe_place`` when
-   the FPDU is released, after its CRC has passed, so that a corrupted header
-   never invalidates a region. After the header of a Send with Invalidate the
-   parser takes no further header until that invalidation has been sent or the
-   Send has been dropped, so no FPDU behind the Send sends its lookup ahead of
-   the invalidation. A spilled Send with Invalidate is not parsed and
-   invalidates nothing, and the host acts on it.
+   A Send with Invalidate invalidates its STag once, at its FPDU with L = 1,
+   and its FPDUs with L = 0 are placed as those of a Send. The invalidation is
+   issued by ``rfe_place`` when that FPDU is released, after its CRC has
+   passed, so that a corrupted header never invalidates a region. After the
+   header of that FPDU the parser takes no further header until the
+   invalidation has been sent or the FPDU has been dropped, so no FPDU behind
+   it sends its lookup ahead of the invalidation. If that FPDU is spilled, it
+   is not parsed and invalidates nothing, and the host acts on it.
 7. ``rfe_staging`` is a ring of 512 rows of 32 bytes (16 KB) in four
    256x128 SRAMs. Even rows lie in bank 0 and odd rows in bank 1, each bank two
    SRAMs for the low and high 16 bytes. Rows are written in order, at most one
@@ -378,10 +379,10 @@ Invalidation fence
 A lookup that passes authorizes one placement. The authorization ends when the
 last B response of that placement arrives, or when its FPDU is dropped without
 a placement (CRC error, connection error or reset). A lookup granted at the
-bank after the clear fails with code 1. A Send with Invalidate
-sends its kind 2 notification only after its invalidation has completed, so
-the host sees it after every earlier placement to the same region is in
-memory.
+bank after the clear fails with code 1. The FPDU with L = 1 of a Send with
+Invalidate sends its kind 2 notification only after its invalidation has
+completed, so the host sees it after every earlier placement to the same
+region is in memory.
 
 Slice internal interfaces
 -------------------------

@@ -80,6 +80,7 @@ module rfe_ddp_parse (
   logic [31:0]  msn;
   logic [31:0]  message_offset;
   logic         opcode_tagged;
+  logic [31:0]  opcode_queue;
   logic [15:0]  header_length;
   logic         header_error;
   logic         parsed;
@@ -106,6 +107,7 @@ module rfe_ddp_parse (
   assign message_offset = {hb[16], hb[17], hb[18], hb[19]};
 
   assign opcode_tagged = (opcode == 4'd0) || (opcode == 4'd2);
+  assign opcode_queue = (opcode == 4'd1) ? 32'd1 : ((opcode == 4'd7) ? 32'd2 : 32'd0);
   assign header_length = tag_bit ? 16'd14 : 16'd18;
   assign parsed = !hdr_seg && !hdr_cont;
 
@@ -123,6 +125,9 @@ module rfe_ddp_parse (
     if (tag_bit != opcode_tagged) begin
       header_error = 1'b1;
     end
+    if (!tag_bit && (queue != opcode_queue)) begin
+      header_error = 1'b1;
+    end
     if ((ulpdu_length > 16'd8184) || (ulpdu_length < header_length)) begin
       header_error = 1'b1;
     end
@@ -130,7 +135,7 @@ module rfe_ddp_parse (
 
   assign payload_length = 14'(ulpdu_length - header_length);
   assign need_lookup = parsed && !header_error && tag_bit;
-  assign need_invalidate = parsed && !header_error && !tag_bit && ((opcode == 4'd4) || (opcode == 4'd6));
+  assign need_invalidate = parsed && !header_error && !tag_bit && last_flag && ((opcode == 4'd4) || (opcode == 4'd6));
   assign check_msn = parsed && !header_error && !tag_bit && (queue == 32'd0);
 
   // expected msn of the segment's connection
@@ -217,10 +222,10 @@ module rfe_ddp_parse (
   // A header waits while the result queue or the request skid is full, or while
   // placement asks for an invalidation, whether or not it needs a lookup itself,
   // so that hdr_ready comes from flops only.
-  // Headers also wait from a Send with Invalidate until placement has sent its
-  // invalidation or dropped it. A lookup sent earlier would read the entry before
-  // the clear, and the fence would then wait for a placement that is itself held
-  // behind the Send.
+  // Headers also wait from the last FPDU of a Send with Invalidate until placement
+  // has sent its invalidation or dropped it. A lookup sent earlier would read the
+  // entry before the clear, and the fence would then wait for a placement that is
+  // itself held behind the Send.
 
   logic [4:0]   outstanding;
   logic         inv_hold;

@@ -8,12 +8,13 @@ UNIT_FRONT_JOBS ?= 4
 VERILATOR ?= verilator
 UNIT_FRONT_FLAGS = --binary --timing -j $(UNIT_FRONT_JOBS) -Wno-fatal -Wno-lint -Wno-style
 
-UNIT_FRONT_TESTS = rfe_crc32c rfe_marker_strip rfe_ctx_cache rfe_ingress
+UNIT_FRONT_TESTS = rfe_crc32c rfe_marker_strip rfe_ctx_cache rfe_ingress rfe_ddp_parse
 
 rfe_crc32c_SOURCES = rtl/rfe_crc32c.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 rfe_marker_strip_SOURCES = rtl/rfe_marker_strip.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 rfe_ctx_cache_SOURCES = rtl/rfe_ctx_cache.sv rtl/rfe_sram_256x128.sv rtl/rfe_clock_gate.sv tb/models/fakeram_256x128.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 rfe_ingress_SOURCES = rtl/rfe_ingress.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
+rfe_ddp_parse_SOURCES = rtl/rfe_ddp_parse.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 
 # runs of each test, one set of plusargs a run
 rfe_crc32c_RUNS = \
@@ -29,11 +30,13 @@ rfe_crc32c_RUNS = \
 rfe_marker_strip_RUNS = "+seed=1" "+seed=2 +bp=60"
 rfe_ctx_cache_RUNS = "+seed=1" "+seed=2" "+seed=3"
 rfe_ingress_RUNS = "+seed=1" "+seed=2"
+rfe_ddp_parse_RUNS = "+seed=1" "+seed=2 +room_gap=40"
 
 rfe_crc32c_BROKEN = "+seed=1 +fpdus=30 +break=1" "+seed=1 +fpdus=30 +break=2"
 rfe_marker_strip_BROKEN = "+seed=1 +break=1"
 rfe_ctx_cache_BROKEN = "+seed=1 +break=1"
 rfe_ingress_BROKEN = "+seed=1 +break=1"
+rfe_ddp_parse_BROKEN = "+seed=1 +break=1" "+seed=1 +break=2"
 
 .PHONY: unit-front unit-front-broken
 .PHONY: $(addprefix unit-,$(UNIT_FRONT_TESTS)) $(addprefix broken-,$(UNIT_FRONT_TESTS))
