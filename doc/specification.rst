@@ -101,9 +101,13 @@ Stages, in the order a beat passes them:
    and packs the marker-free bytes into full 32-byte rows for staging. A header
    is read from the last two rows written, so its position waits in a
    four-entry queue until the row that holds its last byte is written. FPDUs
-   below 32 bytes can leave three headers waiting on one row. The pass that
+   of 20 to 31 bytes can leave three headers waiting on one row. The pass that
    writes that row is then accepted one cycle late, and if it also ends the
-   segment it takes one more cycle.
+   segment it takes one more cycle. An FPDU below 20 bytes cannot hold a
+   header, so it is a header error and placement drops the FPDUs behind it in
+   its segment. Once a start comes less than 20 bytes after the one before it,
+   the later starts of that segment are counted instead of queued and reach
+   the parser as cut headers, so that FPDUs of 8 bytes never fill the queue.
 6. ``rfe_ddp_parse`` decodes the header, checks the MSN of queue 0 and issues
    the steering-tag lookup of a tagged FPDU as soon as the header is complete.
    A Send with Invalidate invalidates its STag once, at its FPDU with L = 1,

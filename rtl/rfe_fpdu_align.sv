@@ -83,6 +83,7 @@ module rfe_fpdu_align (
     logic         open;
     logic         aborted;
     logic         drop;
+    logic         after_cut;
   } mark_t;
 
   // input queue, two passes deep so that fr_ready comes from a flop
@@ -206,6 +207,10 @@ module rfe_fpdu_align (
   logic         b_drop;
   logic         b_start_valid;
   logic [14:0]  b_start_pos;
+  logic         b_short;
+  logic [14:0]  start_pos;
+  logic         have_start;
+  logic [14:0]  last_start_pos;
   logic         b_end_valid;
   logic [14:0]  b_end_pos;
   logic [14:0]  b_seg_base;
@@ -275,6 +280,7 @@ module rfe_fpdu_align (
   end
 
   assign in_below = fill_end[5] ? 32'hffff_ffff : ~(32'hffff_ffff << fill_end[4:0]);
+  assign start_pos = pass_base + {10'd0, in_head_pass.start_lane};
 
   rfe_clock_gate u_b_gate (
     .clk       (clk),
@@ -296,7 +302,12 @@ module rfe_fpdu_align (
     b_abort <= in_head_pass.aborted;
     b_drop <= in_head_pass.drop;
     b_start_valid <= in_head_pass.start_valid;
-    b_start_pos <= pass_base + {10'd0, in_head_pass.start_lane};
+    b_start_pos <= start_pos;
+    b_short <= in_head_pass.start_valid && !in_head_pass.first && have_start && (15'(start_pos - last_start_pos) < 15'd20);
+    if (in_head_pass.first || in_head_pass.start_valid) begin
+      have_start <= in_head_pass.start_valid;
+      last_start_pos <= start_pos;
+    end
     b_end_valid <= in_head_pass.end_valid;
     b_end_pos <= pass_base + {10'd0, in_head_pass.end_lane};
     b_seg_base <= b_pos;
@@ -333,6 +344,11 @@ module rfe_fpdu_align (
   logic [1:0]   push_valid;
   logic         sq_room;
   logic         crowded;
+  logic         cut_now;
+  logic         cut_push;
+  logic         cut_stall;
+  logic         poisoned;
+  logic         cut_hold;
 
   logic [9:0]   last_row;
   logic [255:0] merged_low;
@@ -362,7 +378,7 @@ module rfe_fpdu_align (
 
   assign ring_used = wr_count - free_row;
   assign ring_full = (ring_used >= 10'd512);
-  assign c_go = b_valid && sq_room && end_room && (!c_row_now || (!ring_full && !window_busy));
+  assign c_go = b_valid && sq_room && end_room && !cut_stall && (!c_row_now || (!ring_full && !window_busy));
   assign b_take = c_go && c_final;
 
   // marks of this pass, in stream order
@@ -390,10 +406,20 @@ module rfe_fpdu_align (
     mark_end.open = b_open;
     mark_end.aborted = b_abort;
     mark_end.drop = b_drop;
+    mark_end.after_cut = poisoned || cut_now;
   end
 
+  // An FPDU under 20 bytes holds no whole header, so it is a header error and
+  // placement drops every later FPDU of its segment. From the start that shows
+  // one, the segment's starts are only counted and leave as cut headers, since
+  // 8-byte FPDUs would otherwise leave more starts waiting on one row than the
+  // queue holds. A second segment's count waits until the first one has left.
+  assign cut_now = b_start_valid && (b_short || poisoned);
+  assign cut_push = c_go && !c_phase && cut_now;
+  assign cut_stall = cut_hold && !c_phase && b_start_valid && b_short;
+
   assign push_cont = !c_phase && b_cont;
-  assign push_start = !c_phase && b_start_valid;
+  assign push_start = !c_phase && b_start_valid && !cut_now;
   assign push_end = c_final && b_last;
 
   always_comb begin
@@ -426,9 +452,15 @@ module rfe_fpdu_align (
       seg_fresh <= 1'b0;
       stg_wr_en <= 1'b0;
       wr_count <= '0;
+      poisoned <= 1'b0;
     end else begin
       stg_wr_en <= c_go && c_row_now;
       if (c_go) begin
+        if (c_final && b_last) begin
+          poisoned <= 1'b0;
+        end else if (cut_now) begin
+          poisoned <= 1'b1;
+        end
         c_phase <= !c_final;
         if (b_first && !c_phase) begin
           seg_fresh <= 1'b0;
@@ -492,7 +524,17 @@ module rfe_fpdu_align (
   logic [1:0]  peek_needs;
   logic        crowd_now;
   logic        d_ready;
+  logic        d_take;
+  logic        d_pop;
   logic        d_emit;
+  logic        hdr_free;
+  logic [9:0]  cut_count;
+  logic [7:0]  cut_conn;
+  logic [3:0]  cut_entry;
+  logic [14:0] cut_pos;
+  logic        cut_go;
+  logic        cut_emit;
+  mark_t       out_mark;
   logic [1:0]  push_count;
   logic [5:0]  hdr_offset;
   logic [511:0] window;
@@ -543,7 +585,7 @@ module rfe_fpdu_align (
     if (!rst_n) begin
       crowded <= 1'b0;
     end else begin
-      crowded <= crowd_now && !c_go && !d_emit;
+      crowded <= crowd_now && !c_go && !d_take;
     end
   end
 
@@ -552,8 +594,44 @@ module rfe_fpdu_align (
   assign header_cut = !peek_written[0] || (peek_ended[0] && (header_room < 15'd20));
 
   assign d_ready = peek_valid[0] && (peek[0].seg || peek[0].cont || peek_needs[0]);
-  assign d_emit = d_ready && (!hdr_valid || hdr_ready);
-  assign window_busy = (peek_needs[0] && !d_emit) || peek_needs[1];
+  assign hdr_free = !hdr_valid || hdr_ready;
+  assign d_take = d_ready && hdr_free;
+  assign window_busy = (peek_needs[0] && !d_take) || peek_needs[1];
+
+  // cut headers leave once every older mark has, and ahead of their segment's end
+  assign cut_go = (cut_count != 10'd0) && (!peek_valid[0] || peek[0].after_cut);
+  assign cut_emit = cut_go && hdr_free;
+  assign d_pop = d_take && !cut_go;
+  assign d_emit = d_pop || cut_emit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_count <= '0;
+      cut_hold <= 1'b0;
+    end else begin
+      cut_count <= cut_count + {9'd0, cut_push} - {9'd0, cut_emit};
+      if (c_go && push_end && mark_end.after_cut) begin
+        cut_hold <= 1'b1;
+      end else if (d_pop && peek[0].after_cut) begin
+        cut_hold <= 1'b0;
+      end
+    end
+  end
+
+  logic cut_gclk;
+
+  rfe_clock_gate u_cut_gate (
+    .clk       (clk),
+    .enable    (cut_push),
+    .test_mode (test_mode),
+    .gclk      (cut_gclk)
+  );
+
+  always_ff @(posedge cut_gclk) begin
+    cut_conn <= b_conn;
+    cut_entry <= b_entry;
+    cut_pos <= b_start_pos;
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_mark
     logic  gclk;
@@ -583,10 +661,10 @@ module rfe_fpdu_align (
       sq_count <= '0;
     end else begin
       sq_tail <= sq_tail + push_count;
-      if (d_emit) begin
+      if (d_pop) begin
         sq_head <= sq_head + 2'd1;
       end
-      sq_count <= sq_count + {1'b0, push_count} - {2'b00, d_emit};
+      sq_count <= sq_count + {1'b0, push_count} - {2'b00, d_pop};
     end
   end
 
@@ -614,18 +692,28 @@ module rfe_fpdu_align (
     .gclk      (hdr_gclk)
   );
 
+  always_comb begin
+    out_mark = peek[0];
+    if (cut_go) begin
+      out_mark = '0;
+      out_mark.conn = cut_conn;
+      out_mark.entry = cut_entry;
+      out_mark.pos = cut_pos;
+    end
+  end
+
   always_ff @(posedge hdr_gclk) begin
-    hdr_seg <= peek[0].seg;
-    hdr_first <= peek[0].first;
-    hdr_conn <= peek[0].conn;
-    hdr_entry <= peek[0].entry;
-    hdr_bytes <= (peek[0].seg || peek[0].cont) ? 160'd0 : window_shifted;
-    hdr_pos <= peek[0].pos;
-    hdr_cont <= peek[0].cont;
-    hdr_partial <= !peek[0].seg && !peek[0].cont && header_cut;
-    hdr_open <= peek[0].open;
-    hdr_abort <= peek[0].aborted;
-    hdr_drop <= peek[0].drop;
+    hdr_seg <= out_mark.seg;
+    hdr_first <= out_mark.first;
+    hdr_conn <= out_mark.conn;
+    hdr_entry <= out_mark.entry;
+    hdr_bytes <= (cut_go || out_mark.seg || out_mark.cont) ? 160'd0 : window_shifted;
+    hdr_pos <= out_mark.pos;
+    hdr_cont <= out_mark.cont;
+    hdr_partial <= cut_go || (!out_mark.seg && !out_mark.cont && header_cut);
+    hdr_open <= out_mark.open;
+    hdr_abort <= out_mark.aborted;
+    hdr_drop <= out_mark.drop;
   end
 
 endmodule

@@ -8,13 +8,14 @@ UNIT_FRONT_JOBS ?= 4
 VERILATOR ?= verilator
 UNIT_FRONT_FLAGS = --binary --timing -j $(UNIT_FRONT_JOBS) -Wno-fatal -Wno-lint -Wno-style
 
-UNIT_FRONT_TESTS = rfe_crc32c rfe_marker_strip rfe_ctx_cache rfe_ingress rfe_ddp_parse
+UNIT_FRONT_TESTS = rfe_crc32c rfe_marker_strip rfe_ctx_cache rfe_ingress rfe_ddp_parse rfe_fpdu_align
 
 rfe_crc32c_SOURCES = rtl/rfe_crc32c.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 rfe_marker_strip_SOURCES = rtl/rfe_marker_strip.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 rfe_ctx_cache_SOURCES = rtl/rfe_ctx_cache.sv rtl/rfe_sram_256x128.sv rtl/rfe_clock_gate.sv tb/models/fakeram_256x128.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 rfe_ingress_SOURCES = rtl/rfe_ingress.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 rfe_ddp_parse_SOURCES = rtl/rfe_ddp_parse.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
+rfe_fpdu_align_SOURCES = rtl/rfe_fpdu_align.sv rtl/rfe_clock_gate.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 
 # runs of each test, one set of plusargs a run
 rfe_crc32c_RUNS = \
@@ -31,12 +32,19 @@ rfe_marker_strip_RUNS = "+seed=1" "+seed=2 +bp=60"
 rfe_ctx_cache_RUNS = "+seed=1" "+seed=2" "+seed=3"
 rfe_ingress_RUNS = "+seed=1" "+seed=2"
 rfe_ddp_parse_RUNS = "+seed=1" "+seed=2 +room_gap=40"
+rfe_fpdu_align_RUNS = \
+  "+seed=1 +mode=0" \
+  "+seed=2 +mode=0 +hdr_bp=60 +in_gap=0" \
+  "+seed=3 +mode=1" \
+  "+seed=4 +mode=1 +hdr_bp=40 +end_bp=30" \
+  "+seed=5 +mode=2 +in_gap=0"
 
 rfe_crc32c_BROKEN = "+seed=1 +fpdus=30 +break=1" "+seed=1 +fpdus=30 +break=2"
 rfe_marker_strip_BROKEN = "+seed=1 +break=1"
 rfe_ctx_cache_BROKEN = "+seed=1 +break=1"
 rfe_ingress_BROKEN = "+seed=1 +break=1"
 rfe_ddp_parse_BROKEN = "+seed=1 +break=1" "+seed=1 +break=2"
+rfe_fpdu_align_BROKEN = "+seed=1 +mode=0 +break=1"
 
 .PHONY: unit-front unit-front-broken
 .PHONY: $(addprefix unit-,$(UNIT_FRONT_TESTS)) $(addprefix broken-,$(UNIT_FRONT_TESTS))
