@@ -1,5 +1,5 @@
 module rfe_slice #(
-  parameter int CTX_CACHE_ENTRIES = 4
+  parameter int CTX_CACHE_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
