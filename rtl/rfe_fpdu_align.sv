@@ -349,6 +349,7 @@ module rfe_fpdu_align (
   logic         cut_stall;
   logic         poisoned;
   logic         cut_hold;
+  logic         tail_written;
 
   logic [9:0]   last_row;
   logic [255:0] merged_low;
@@ -453,9 +454,11 @@ module rfe_fpdu_align (
       stg_wr_en <= 1'b0;
       wr_count <= '0;
       poisoned <= 1'b0;
+      tail_written <= 1'b0;
     end else begin
       stg_wr_en <= c_go && c_row_now;
       if (c_go) begin
+        tail_written <= !c_phase && !c_final && c_row_now && !c_two_rows;
         if (c_final && b_last) begin
           poisoned <= 1'b0;
         end else if (cut_now) begin
@@ -553,8 +556,10 @@ module rfe_fpdu_align (
     for (int i = 0; i < 3; i++) begin
       peek_written[i] = (10'(last_row - peek[i].end_row) < 10'd512);
     end
+    // A last pass split in two writes its segment's last row before it pushes the
+    // end mark, so until then that segment counts as ended at b_seg_end.
     for (int i = 0; i < 2; i++) begin
-      peek_ended[i] = 1'b0;
+      peek_ended[i] = tail_written;
       for (int k = i + 1; k < 4; k++) begin
         if (peek_valid[k] && peek[k].seg) begin
           peek_ended[i] = 1'b1;
@@ -562,7 +567,7 @@ module rfe_fpdu_align (
       end
       peek_needs[i] = peek_valid[i] && !peek[i].seg && !peek[i].cont && (peek_written[i] || peek_ended[i]);
     end
-    seg_end_pos = peek[3].pos;
+    seg_end_pos = b_seg_end;
     for (int k = 3; k >= 1; k--) begin
       if (peek_valid[k] && peek[k].seg) begin
         seg_end_pos = peek[k].pos;

@@ -37,7 +37,8 @@ rfe_fpdu_align_RUNS = \
   "+seed=2 +mode=0 +hdr_bp=60 +in_gap=0" \
   "+seed=3 +mode=1" \
   "+seed=4 +mode=1 +hdr_bp=40 +end_bp=30" \
-  "+seed=5 +mode=2 +in_gap=0"
+  "+seed=5 +mode=2 +in_gap=0" \
+  "+seed=14 +mode=2 +hdr_bp=28 +end_bp=32 +in_gap=12 +segments=300"
 
 rfe_crc32c_BROKEN = "+seed=1 +fpdus=30 +break=1" "+seed=1 +fpdus=30 +break=2"
 rfe_marker_strip_BROKEN = "+seed=1 +break=1"
