@@ -477,7 +477,8 @@ ignore writes. Slice registers repeat at ``0x100 + 0x40*s``.
    * - 0x10C
      - ``RING_SIZE``
      - RW
-     - bits 4:0, log2 of the ring size in 32-byte units, 7 to 16
+     - bits 4:0, log2 of the ring size in 32-byte units, 9 to 16. A write
+       below 9 sets 9, and a write above 16 sets 16
    * - 0x110
      - ``RING_WR``
      - RO

@@ -158,7 +158,9 @@ A ring entry (an untagged FPDU's payload, or a spilled piece) is written from
 the start of its entry and occupies ceil(length/32) units. A spilled piece
 includes the ULPDU_Length bytes. An entry that reaches the end of the ring
 continues at the ring base, and ``ring_offset`` is the offset of the entry's
-first byte. A zero-length entry takes no space and has no ring run.
+first byte. A zero-length entry takes no space and has no ring run. The
+largest entry is a spilled piece of 8,192 bytes (256 units), so the smallest
+ring, 512 units, holds it with the one free unit that the write port keeps.
 
 Kind 1 is sent for the tagged FPDU with L = 1 and carries that FPDU's TO and
 payload length. FPDUs with L = 0 give no notification. A segment dropped
@@ -172,7 +174,7 @@ except the reserved bits, which are 0.
 
 A write of the control word clears ``perr`` and leaves the expected MSN and
 ``msn_known`` alone, and a write of field 1 sets ``msn_known``. Every RW
-register resets to 0 on ``rst_n``, except ``RING_SIZE``, which resets to 7, its
+register resets to 0 on ``rst_n``, except ``RING_SIZE``, which resets to 9, its
 smallest legal value. A marker that falls among the CRC bytes of
 an FPDU is not covered by that FPDU's CRC. Every W beat carries at least one
 strobe, and the strobes of a burst form one contiguous run.

@@ -238,9 +238,9 @@ module rfe_regs (
 
     always_ff @(posedge group_gclk[2]) begin
       if (!rst_n) begin
-        size_log <= 5'd7;
-      end else if (req_wdata[4:0] < 5'd7) begin
-        size_log <= 5'd7;
+        size_log <= 5'd9;
+      end else if (req_wdata[4:0] < 5'd9) begin
+        size_log <= 5'd9;
       end else if (req_wdata[4:0] > 5'd16) begin
         size_log <= 5'd16;
       end else begin

@@ -202,9 +202,11 @@ module rfe_write_port (
   assign merge_free = !flush & !w_skid_valid;
   assign gen_free = !gen_active | (gen_step & gen_final);
 
+  // the smallest ring, 512 units, holds the largest entry of 256 units with
+  // one unit free, so a ring run never waits for room that cannot come
   always_comb begin
-    if (size_copy < 5'd7) begin
-      size_log = 5'd7;
+    if (size_copy < 5'd9) begin
+      size_log = 5'd9;
     end else if (size_copy > 5'd16) begin
       size_log = 5'd16;
     end else begin

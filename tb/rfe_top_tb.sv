@@ -2027,10 +2027,10 @@ module rfe_top_tb;
     apb_gap = 3;
     bring_up();
     standard_setup(3, 1);
-    for (int s = 0; s < 4; s++) setup_ring(s, 64'h0000_0090_0000_1000 + 64'h0100_0000 * s, (s == 0) ? 7 : 8 + s);
+    for (int s = 0; s < 4; s++) setup_ring(s, 64'h0000_0090_0000_1000 + 64'h0100_0000 * s, (s == 0) ? 9 : 8 + s);
     wait_upd();
 
-    // long writes across pages, with Sends into rings of 4 to 64 KB that the
+    // long writes across pages, with Sends into rings of 16 to 64 KB that the
     // host frees as it reads
     step("long writes across pages");
     for (int s = 0; s < 4; s++) begin
@@ -2565,7 +2565,7 @@ module rfe_top_tb;
     for (int s = 0; s < 4; s++) begin
       bit [31:0] base_low = random.word();
       bit [31:0] base_high = random.word();
-      bit [31:0] size = random.range(7, 16);
+      bit [31:0] size = random.range(9, 16);
       bit [31:0] read_ptr = random.word() & 32'hFFFF;
       bit [31:0] select = random.word() & 32'h3FF;
       bit [31:0] data = random.word();
@@ -2577,11 +2577,11 @@ module rfe_top_tb;
     end
     check_reads(slice_addrs, slice_values, "read back");
 
-    step("RING_SIZE stays within 7 to 16");
+    step("RING_SIZE stays within 9 to 16");
     for (int size = 0; size < 32; size++) begin
       write_all('{slice_reg(1, 'h0C)}, '{size});
       reg_read(slice_reg(1, 'h0C), value);
-      if ((size >= 7 && size <= 16 && value != size) || value < 7 || value > 16)
+      if ((size >= 9 && size <= 16 && value != size) || value < 9 || value > 16)
         fail($sformatf("RING_SIZE reads %0d after a write of %0d", value, size));
     end
     write_all('{slice_reg(1, 'h0C)}, '{slice_values[9]});

@@ -237,6 +237,7 @@ module rfe_apb_bridge_tb;
       logic [31:0] base_hi;
       logic [15:0] rd;
       int          requests_before;
+      read_reg(slice_reg(s, 'h0c), 32'd9);
       base_lo = $urandom;
       base_hi = $urandom;
       rd = 16'($urandom);
@@ -251,8 +252,10 @@ module rfe_apb_bridge_tb;
       if (ring_base[s] != {base_hi, base_lo[31:12]} || ring_rd[s] != rd || ring_size[s] != 5'd12) begin
         fail($sformatf("slice %0d ring registers not driven", s));
       end
-      write_reg(slice_reg(s, 'h0c), 32'd3);
-      read_reg(slice_reg(s, 'h0c), 32'd7);
+      for (int size = 0; size < 32; size++) begin
+        write_reg(slice_reg(s, 'h0c), 32'(size));
+        read_reg(slice_reg(s, 'h0c), (size < 9) ? 32'd9 : ((size > 16) ? 32'd16 : 32'(size)));
+      end
       ring_wr[s] = 16'($urandom);
       read_reg(slice_reg(s, 'h10), {16'd0, ring_wr[s]});
 
@@ -311,7 +314,9 @@ module rfe_apb_bridge_tb;
     #20;
     presetn <= 1'b1;
     #5;
-    @(posedge clk);
+    // released between edges, because the gated register groups would
+    // otherwise take the new level in the edge that ends the reset
+    @(negedge clk);
     rst_n <= 1'b1;
 
     // STATUS and PSLVERR while the table clear runs

@@ -93,8 +93,12 @@ module rfe_write_port_tb;
     end
   endfunction
 
+  // RING_SIZE is 9 to 16, and the port takes a value outside that range as
+  // the nearest legal one
   function automatic int ring_mask();
-    return (1 << ring_size) - 1;
+    int size;
+    size = (ring_size < 9) ? 9 : ((ring_size > 16) ? 16 : int'(ring_size));
+    return (1 << size) - 1;
   endfunction
 
   function automatic logic [63:0] ring_byte_addr(int offset, int index);
@@ -441,7 +445,7 @@ module rfe_write_port_tb;
         kind = 0;
       end else if (pick < 9) begin
         kind = 1;
-        len = $urandom_range(1, 1500);
+        len = ($urandom_range(0, 7) == 0) ? 8192 : $urandom_range(1, 1500);
       end else begin
         kind = 2;
         len = 0;
@@ -519,13 +523,32 @@ module rfe_write_port_tb;
   int cover_mid_burst_reset = 0;
   int cover_empty_run = 0;
 
+  // a port that stops for good ends the run, since the driver may then
+  // wait for plc_ready for ever
+  int last_done = 0;
+  int idle_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || runs_done != last_done || runs_done == runs_sent) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+    end
+    last_done = runs_done;
+    if (idle_cycles == 100000) begin
+      fail($sformatf("no run completed in %0d cycles, %0d of %0d done, ring size %0d", idle_cycles, runs_done, runs_sent, ring_size));
+      $display("FAIL rfe_write_port_tb: %0d errors", errors);
+      $finish;
+    end
+  end
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("runs=%d", runs_wanted));
     void'($value$plusargs("broken=%d", broken));
     void'($urandom(seed));
     ring_base = 52'h0_1234_5678_9;
-    ring_size = 5'd7;
+    ring_size = 5'd9;
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -556,6 +579,24 @@ module rfe_write_port_tb;
       fail("outputs active in reset");
     end
     clear_model();
+
+    // entries of 256 units, the largest, with the sizes below 9 that the
+    // register no longer takes. The port must not wait for room that a ring
+    // of 128 or 256 units can never give.
+    for (int size = 7; size <= 8; size++) begin
+      ring_size = 5'(size);
+      @(posedge clk);
+      rst_n <= 1'b1;
+      for (int r = 0; r < 6; r++) begin
+        send_run(1, 64'd0, (r % 2 == 0) ? 8192 : int'($urandom_range(1, 8192)), $urandom_range(0, 4) == 0);
+      end
+      @(negedge clk);
+      plc_valid = 1'b0;
+      finish_batch();
+      rst_n <= 1'b0;
+      repeat (4) @(posedge clk);
+      clear_model();
+    end
 
     // a larger ring whose bursts carry out of bits 20:12 of its base
     ring_base = {22'h12345, 21'h1fffff, 9'h1fc};
