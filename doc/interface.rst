@@ -394,7 +394,11 @@ Configuration bus
 
 Each request is completed by one ``cfg_rvalid``. A write to connection ``c`` is
 applied after every segment of ``c`` accepted before it has left the slice's
-pipeline and before any segment of ``c`` accepted after it.
+pipeline and before any segment of ``c`` accepted after it. A slice holds one
+request at a time. Once its context SRAM is cleared, a slice that holds no
+request raises ``cfg_ready`` two cycles after ``cfg_valid`` rises, whatever its
+ingress is doing. A request taken inside a segment joins the stream when that
+segment ends, and no later segment is accepted before it joins.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +501,20 @@ ignore writes. Slice registers repeat at ``0x100 + 0x40*s``.
      - data for the next ``CONN_CMD``, and read data after a read command
    * - 0x120
      - ``CONN_CMD``
-     - WO
+     - RW
      - write 1: write ``CONN_DATA`` to the selected field; write 2: read it into ``CONN_DATA``.
-       The APB access completes when the slice completes the request.
+       Read: bit 0 ``BUSY``, 1 while the slice has not completed the last command
+
+A ``CONN_CMD`` write of 1 or 2 is posted. The APB access completes at once, and
+the command takes ``CONN_SEL`` and ``CONN_DATA`` as they stand then. ``BUSY``
+is 1 from that access until the slice completes the request, and a read
+command has loaded ``CONN_DATA`` by the time ``BUSY`` reads 0. A command waits
+in the slice behind the segments accepted before it, and these may wait for
+ring room, so ``BUSY`` can stay 1 until the host advances ``RING_RD``. Each
+slice has its own ``BUSY``.
+
+While ``BUSY`` is 1, writes to the slice's ``CONN_SEL``, ``CONN_DATA`` and
+``CONN_CMD`` are ignored, and reads of them return their current values, so
+``CONN_DATA`` holds its old value until a read command completes. Each such
+access completes at once with OKAY. Software must therefore see ``BUSY`` at 0
+before it writes ``CONN_SEL`` or ``CONN_DATA`` for the next command.

@@ -618,10 +618,17 @@ Where requests meet
      - both clear it and both are fenced. Which one sees the valid entry is
        free, and the other fails with code 1.
    * - context entry
-     - a configuration request and a segment of the same connection
-     - the request is applied after every segment of the connection whose
-       first beat was accepted before or in the cycle of the ``cfg_*``
-       transfer, and before every later one
+     - a ``CONN_CMD`` command and a segment of the same connection
+     - the command is applied after every segment of the connection whose
+       first beat was accepted before the ``CONN_CMD`` access started, and
+       before every segment whose first beat is accepted after the access
+       completed. In between the order is free. At the slice the ``cfg_*``
+       transfer divides them, and segments whose first beat was accepted
+       before or in its cycle come first
+   * - ``CONN_CMD``
+     - a second command, or a write of ``CONN_SEL`` or ``CONN_DATA``, while
+       the slice's ``BUSY`` is 1
+     - as given in Interface, Registers
    * - context cache
      - a segment of a new connection while every entry is pinned
      - ``ing_tready`` stays low until a segment releases its entry
@@ -689,8 +696,11 @@ four-phase request and acknowledge that both idle at 0, each passed through a
 two-flop ``rfe_sync``. The bridge sets up the address, write flag and write
 data, then raises the request. ``rfe_regs`` takes an access only on a rising
 request seen after its own reset, so after ``rst_n`` it first waits for the
-request to be low. When the access is done it raises the acknowledge, and it
-holds the read data until it sees the request fall. It lowers the acknowledge
+request to be low. It reads the address, write flag and write data only in
+the cycle in which it takes the access, because after ``presetn`` the bridge
+may set up the next access while ``rfe_regs`` still answers the last one. When
+the access is done it raises the acknowledge, and it holds the read data until
+it sees the request fall. It lowers the acknowledge
 once it sees the request low. The bridge raises no new request until it sees
 the acknowledge low. The read data register of ``rfe_regs`` has no reset, so
 that a read whose acknowledge the bridge has already seen returns the data

@@ -54,13 +54,16 @@ module rfe_ingress (
   logic [1:0] held;
   logic [1:0] held_next;
   logic  beat_take;
-  logic  cfg_take;
   logic  in_take;
   logic  out_move;
   logic  open_seg;
   logic  open_next;
+  logic  cfg_grant;
+  logic  cfg_arrive;
+  logic  cfg_pend;
   logic  cfg_slot;
-  logic  cfg_hold;
+  logic  cfg_join;
+  logic  cfg_block;
   logic  cfg_taken;
   logic  cfg_valid_q;
   logic  cfg_write_q;
@@ -69,11 +72,24 @@ module rfe_ingress (
   logic [31:0] cfg_wdata_q;
   logic [5:0] keep_count;
 
-  // a request enters flops before it reaches the item, and it joins the
-  // stream one cycle after its transfer. The slot therefore keeps
-  // ing_tready low for two cycles.
+  // a request is taken at once, whatever the stream is doing, and joins it
+  // at the next segment boundary, so that the shared configuration bus never
+  // waits for a stalled segment. Its fields stay in the input flops until it
+  // has joined.
+  logic cfg_clk;
+
   always_ff @(posedge clk) begin
     cfg_valid_q <= cfg_valid;
+  end
+
+  rfe_clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (!(cfg_taken || cfg_pend || cfg_join)),
+    .test_mode (test_mode),
+    .gclk      (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_write_q <= cfg_write;
     cfg_conn_q <= cfg_conn;
     cfg_field_q <= cfg_field;
@@ -89,8 +105,7 @@ module rfe_ingress (
   end
 
   assign beat_take = ing_tvalid && ing_tready;
-  assign cfg_take = cfg_valid_q && cfg_taken;
-  assign in_take = beat_take || cfg_take;
+  assign in_take = beat_take || cfg_join;
 
   // tkeep is a run of ones from bit 0
   always_comb begin
@@ -104,14 +119,14 @@ module rfe_ingress (
 
   // a configuration request travels in the data field of an item
   always_comb begin
-    in_item.cfg = cfg_take;
+    in_item.cfg = cfg_join;
     in_item.first = !open_seg;
     in_item.last = ing_tlast;
     in_item.conn = ing_tuser[7:0];
     in_item.seq = ing_tuser[16:8];
     in_item.count = keep_count;
     in_item.data = ing_tdata;
-    if (cfg_take) begin
+    if (cfg_join) begin
       in_item.first = 1'b1;
       in_item.last = 1'b1;
       in_item.conn = cfg_conn_q;
@@ -195,21 +210,28 @@ module rfe_ingress (
     spare_item.data = spare_data;
   end
 
-  // segment boundary and the slot given to a configuration request
+  // segment boundary and the slot given to a configuration request. From
+  // the transfer of a request until it joins, no segment starts, so that it
+  // follows every segment begun by the cycle of its transfer.
   assign open_next = beat_take ? !ing_tlast : open_seg;
-  assign cfg_slot = cfg_valid_q && !cfg_ready && !cfg_taken && !open_next && (held_next == 2'd0) && init_done;
+  assign cfg_grant = cfg_valid_q && !cfg_ready && !cfg_taken && !cfg_pend && !cfg_join && init_done;
+  assign cfg_arrive = cfg_valid_q && cfg_taken;
+  assign cfg_slot = (cfg_pend || cfg_arrive) && !open_next && (held_next == 2'd0);
+  assign cfg_block = cfg_ready || cfg_taken || cfg_pend;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_seg <= 1'b0;
       ing_tready <= 1'b0;
       cfg_ready <= 1'b0;
-      cfg_hold <= 1'b0;
+      cfg_pend <= 1'b0;
+      cfg_join <= 1'b0;
     end else begin
       open_seg <= open_next;
-      ing_tready <= ((held_next == 2'd0) || ((held_next == 2'd1) && open_next)) && init_done && !cfg_slot && !cfg_hold;
-      cfg_ready <= cfg_slot;
-      cfg_hold <= cfg_slot;
+      ing_tready <= ((held_next == 2'd0) || ((held_next == 2'd1) && open_next)) && init_done && (open_next || !cfg_block);
+      cfg_ready <= cfg_grant;
+      cfg_pend <= (cfg_pend || cfg_arrive) && !cfg_slot;
+      cfg_join <= cfg_slot;
     end
   end
 

@@ -30,7 +30,6 @@ module rfe_regs (
 
   typedef enum logic [1:0] {
     IDLE,
-    CONFIG,
     RESPOND,
     ACKED
   } state_t;
@@ -42,18 +41,19 @@ module rfe_regs (
   logic [1:0]      slice;
   logic            slice_reg;
   logic [5:0]      offset;
-  logic            config_read;
 
   logic [3:0][7:0]  sts_in;
   logic [3:0][7:0]  sticky;
   logic [3:0][9:0]  conn_sel;
   logic [3:0][31:0] conn_data;
-  logic [3:0]       rvalid_in;
-  logic [31:0]      rdata_in;
   logic [3:0][7:0]  sticky_clear;
+  logic             cfg_idle;
   logic             serve;
   logic [3:0]       write_slice;
+  logic             command_take;
   logic [3:0]       cfg_start;
+  logic [3:0]       command_busy;
+  logic [3:0]       command_read;
 
   rfe_sync #(
     .WIDTH (1)
@@ -76,40 +76,44 @@ module rfe_regs (
     end
   end
 
-  // boundary registers for the slice outputs
+  // boundary registers for the status strobes
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sts_in <= '0;
-      rvalid_in <= '0;
     end else begin
       sts_in <= sts;
-      rvalid_in <= cfg_rvalid;
     end
-  end
-
-  // only the addressed slice can answer, so one capture register serves all four
-  logic rdata_gclk;
-
-  rfe_clock_gate u_rdata_gate (
-    .clk       (clk),
-    .enable    (cfg_rvalid[slice]),
-    .test_mode (test_mode),
-    .gclk      (rdata_gclk)
-  );
-
-  always_ff @(posedge rdata_gclk) begin
-    rdata_in <= cfg_rdata[slice];
   end
 
   // request handshake. A request that is high when reset ends is not taken
   // until it has been seen low, and one that falls while it is served gets
   // no acknowledge. The synchronizer reads 0 for two cycles after reset,
-  // so a low request counts only once settle is full.
+  // so a low request counts only once settle is full. The request words are
+  // read only in the cycle that takes the access, because after presetn the
+  // bridge may set up the next access while this one is still answered.
+  // No access is taken while a slice has yet to take its request, because
+  // the next command rewrites the shared cfg_* fields. A slice takes a
+  // request two cycles after cfg_valid, since it never holds two.
+  assign cfg_idle = (cfg_valid == '0) && (cfg_start == '0);
+  assign serve = state == IDLE && armed && req_sync && clk_ready && cfg_idle;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      write_slice[s] = serve && req_write && slice_reg && slice == 2'(s);
+    end
+  end
+
+  // a command is posted. Its access is answered at once, and CONN_CMD reads
+  // busy until the slice completes the request, so the bus never waits for
+  // a slice whose segments wait for RING_RD. A command written while busy
+  // is ignored.
+  assign command_take = serve && req_write && slice_reg && offset == 6'h20 && !command_busy[slice]
+                        && (req_wdata[1:0] == 2'd1 || req_wdata[1:0] == 2'd2);
 
   always_comb begin
     sticky_clear = '0;
-    if (state == IDLE && armed && req_sync && clk_ready && req_write && slice_reg && offset == 6'h00) begin
+    if (serve && req_write && slice_reg && offset == 6'h00) begin
       sticky_clear[slice] = req_wdata[7:0];
     end
   end
@@ -121,8 +125,9 @@ module rfe_regs (
       ack <= 1'b0;
       cfg_valid <= '0;
       cfg_start <= '0;
+      command_busy <= '0;
+      command_read <= '0;
       sticky <= '0;
-      config_read <= 1'b0;
       settle <= '0;
     end else begin
       settle <= {settle[0], 1'b1};
@@ -141,27 +146,21 @@ module rfe_regs (
         end else if (cfg_ready[s]) begin
           cfg_valid[s] <= 1'b0;
         end
+        if (command_take && slice == 2'(s)) begin
+          cfg_start[s] <= 1'b1;
+          command_busy[s] <= 1'b1;
+          command_read[s] <= req_wdata[1];
+        end else if (cfg_rvalid[s]) begin
+          command_busy[s] <= 1'b0;
+        end
       end
 
       case (state)
         // a request is served only once the table clear is done, because
         // the bridge ends it with PSLVERR while clk_ready is low
         IDLE: begin
-          if (armed && req_sync && clk_ready) begin
+          if (serve) begin
             armed <= 1'b0;
-            state <= RESPOND;
-            if (req_write && slice_reg && offset == 6'h20) begin
-              if (req_wdata[1:0] == 2'd1 || req_wdata[1:0] == 2'd2) begin
-                state <= CONFIG;
-                cfg_start[slice] <= 1'b1;
-                config_read <= req_wdata[1];
-              end
-            end
-          end
-        end
-
-        CONFIG: begin
-          if (rvalid_in[slice]) begin
             state <= RESPOND;
           end
         end
@@ -190,15 +189,9 @@ module rfe_regs (
   end
 
   // per-slice registers, each group behind its own clock gate, which is
-  // held open in reset so that the synchronous reset is taken
-
-  assign serve = state == IDLE && armed && req_sync && clk_ready;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      write_slice[s] = serve && req_write && slice_reg && slice == 2'(s);
-    end
-  end
+  // held open in reset so that the synchronous reset is taken. CONN_SEL
+  // and CONN_DATA ignore writes while a command is busy, and a read command
+  // loads CONN_DATA straight from the slice as it completes.
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
     logic [5:0] group_write;
@@ -211,13 +204,13 @@ module rfe_regs (
     logic [9:0]   select;
     logic [31:0]  data;
 
-    assign data_load = state == CONFIG && rvalid_in[s] && config_read && slice == 2'(s);
+    assign data_load = cfg_rvalid[s] && command_busy[s] && command_read[s];
     assign group_write[0] = write_slice[s] && offset == 6'h04;
     assign group_write[1] = write_slice[s] && offset == 6'h08;
     assign group_write[2] = write_slice[s] && offset == 6'h0c;
     assign group_write[3] = write_slice[s] && offset == 6'h14;
-    assign group_write[4] = write_slice[s] && offset == 6'h18;
-    assign group_write[5] = (write_slice[s] && offset == 6'h1c) || data_load;
+    assign group_write[4] = write_slice[s] && offset == 6'h18 && !command_busy[s];
+    assign group_write[5] = (write_slice[s] && offset == 6'h1c && !command_busy[s]) || data_load;
 
     for (genvar g = 0; g < 6; g++) begin : g_group
       rfe_clock_gate u_gate (
@@ -259,8 +252,8 @@ module rfe_regs (
     always_ff @(posedge group_gclk[5]) begin
       if (!rst_n) begin
         data <= '0;
-      end else if (data_load) begin
-        data <= rdata_in;
+      end else if (command_busy[s]) begin
+        data <= cfg_rdata[s];
       end else begin
         data <= req_wdata;
       end
@@ -280,7 +273,7 @@ module rfe_regs (
 
   rfe_clock_gate u_config_gate (
     .clk       (clk),
-    .enable    (serve && req_write && slice_reg && offset == 6'h20),
+    .enable    (command_take),
     .test_mode (test_mode),
     .gclk      (config_gclk)
   );
@@ -313,6 +306,7 @@ module rfe_regs (
         6'h14: ack_rdata <= {16'd0, ring_rd[slice]};
         6'h18: ack_rdata <= {22'd0, conn_sel[slice]};
         6'h1c: ack_rdata <= conn_data[slice];
+        6'h20: ack_rdata <= {31'd0, command_busy[slice]};
         default: begin
         end
       endcase

@@ -124,7 +124,7 @@ reason = "four-phase request and acknowledge, and the clk-ready level, each thro
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.req_addr", "u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_regs.ack_rdata"]
-reason = "request words are held from before the request rises until the acknowledge is seen, and the read word from before the acknowledge rises until the request falls"
+reason = "request words are loaded only while the request is low and change no earlier than one pclk cycle after it falls, and rfe_regs reads them only in the cycle in which it takes a request that it sees high through its synchronizer; the read word is held from before the acknowledge rises until the request falls"
 
 # slice boundary
 # the slice's tied outputs have no clock in its timing view, so they read as

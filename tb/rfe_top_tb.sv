@@ -718,15 +718,27 @@ module rfe_top_tb;
     return 12'(32'h100 + 32'h40 * s + offset);
   endfunction
 
+  // a command is posted, and CONN_CMD reads BUSY until the slice completes it
+  task automatic conn_wait(int s);
+    bit [31:0] busy;
+    for (int polls = 0; polls < 2000; polls++) begin
+      reg_read(slice_reg(s, 'h20), busy);
+      if (!busy[0]) return;
+    end
+    fail($sformatf("CONN_CMD of slice %0d still busy after 2000 reads", s));
+  endtask
+
   task automatic conn_write(int s, int conn, int field, bit [31:0] data);
     reg_write(slice_reg(s, 'h18), {22'h0, 2'(field), 8'(conn)});
     reg_write(slice_reg(s, 'h1C), data);
     reg_write(slice_reg(s, 'h20), 32'd1);
+    conn_wait(s);
   endtask
 
   task automatic conn_read(int s, int conn, int field, output bit [31:0] data);
     reg_write(slice_reg(s, 'h18), {22'h0, 2'(field), 8'(conn)});
     reg_write(slice_reg(s, 'h20), 32'd2);
+    conn_wait(s);
     reg_read(slice_reg(s, 'h1C), data);
   endtask
 
@@ -2598,10 +2610,12 @@ module rfe_top_tb;
     check_reads(slice_addrs, slice_values, "after writes to reserved addresses");
 
     step("CONN_CMD 0 and 3 start no request");
-    write_all('{slice_reg(2, 'h18), slice_reg(2, 'h1C), slice_reg(2, 'h20), slice_reg(2, 'h1C), slice_reg(2, 'h20),
-                slice_reg(2, 'h20)}, '{32'h109, msn, 32'd1, other, 32'd0, 32'd3});
+    write_all('{slice_reg(2, 'h18), slice_reg(2, 'h1C), slice_reg(2, 'h20)}, '{32'h109, msn, 32'd1});
+    conn_wait(2);
+    write_all('{slice_reg(2, 'h1C), slice_reg(2, 'h20), slice_reg(2, 'h20)}, '{other, 32'd0, 32'd3});
     check_reads('{slice_reg(2, 'h1C)}, '{other}, "CONN_DATA after CONN_CMD 0 and 3");
     write_all('{slice_reg(2, 'h20)}, '{32'd2});
+    conn_wait(2);
     check_reads('{slice_reg(2, 'h1C)}, '{msn}, "expected MSN of conn 9 after CONN_CMD 0 and 3");
     slice_values[19] = 32'h109;
 
@@ -2619,8 +2633,8 @@ module rfe_top_tb;
     check_reads({'{12'h000}, slice_addrs, '{12'h004}}, {'{32'h5246_4501}, slice_values, '{32'h1}}, "back-to-back");
     apb_chain = 0;
 
-    // the write waits in the clk domain behind a long segment of the same
-    // connection when presetn ends it
+    // the command waits in the slice behind a long segment of the same
+    // connection, and presetn comes while its access is in flight
     step("presetn while a CONN_CMD waits for its slice");
     standard_setup(1, 0);
     wait_upd();

@@ -136,6 +136,12 @@ module rfe_apb_bridge_tb;
   bit      config_busy [4];
   int      config_wait_max = 20;
 
+  // a slice can be made to hold its answer, or to answer only after its
+  // RING_RD has been written, as one whose ring is full does
+  bit          config_hold [4];
+  bit          config_wait_rd [4];
+  logic [15:0] config_hold_rd [4];
+
   function automatic logic [31:0] config_value(logic [7:0] conn, logic [1:0] field);
     return {conn, 6'd0, field, 16'h5a5a} ^ 32'h1357_9bdf;
   endfunction
@@ -156,7 +162,7 @@ module rfe_apb_bridge_tb;
         config_delay[s] = $urandom_range(1, config_wait_max);
         cfg_ready[s] <= 1'b0;
         cfg_rdata[s] <= cfg_write ? 32'd0 : config_value(cfg_conn, cfg_field);
-      end else if (config_busy[s]) begin
+      end else if (config_busy[s] && !config_hold[s] && !(config_wait_rd[s] && ring_rd[s] == config_hold_rd[s])) begin
         config_delay[s]--;
         if (config_delay[s] <= 0) begin
           config_busy[s] = 1'b0;
@@ -170,6 +176,7 @@ module rfe_apb_bridge_tb;
   // too, where it holds the value that the next rising edge takes.
 
   bit abandoned;
+  int apb_wait_max = 3000;
 
   task automatic apb(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata, output bit slverr);
     abandoned = 1'b0;
@@ -181,13 +188,18 @@ module rfe_apb_bridge_tb;
     apb_pwdata = wdata;
     @(negedge pclk);
     apb_penable = 1'b1;
-    forever begin
+    for (int waited = 0; ; waited++) begin
       if (!presetn) begin
         abandoned = 1'b1;
         break;
       end
       if (apb_pready) begin
         break;
+      end
+      if (waited == apb_wait_max) begin
+        fail($sformatf("access to %h not answered in %0d pclk cycles", addr, apb_wait_max));
+        $display("FAIL rfe_apb_bridge_tb: %0d errors", errors);
+        $finish;
       end
       @(negedge pclk);
     end
@@ -229,6 +241,19 @@ module rfe_apb_bridge_tb;
     return 12'(32'h100 + 32'h40 * s + offset);
   endfunction
 
+  // CONN_CMD reads 1 while the slice has its command
+  task automatic wait_command(int s, int polls = 100);
+    logic [31:0] rdata;
+    bit          slverr;
+    for (int p = 0; p < polls; p++) begin
+      apb(1'b0, slice_reg(s, 'h20), 32'd0, rdata, slverr);
+      if (!abandoned && !slverr && rdata == 32'd0) begin
+        return;
+      end
+    end
+    fail($sformatf("CONN_CMD of slice %0d still busy after %0d reads", s, polls));
+  endtask
+
   // registers and configuration commands
 
   task automatic register_pass();
@@ -238,6 +263,7 @@ module rfe_apb_bridge_tb;
       logic [15:0] rd;
       int          requests_before;
       read_reg(slice_reg(s, 'h0c), 32'd9);
+      read_reg(slice_reg(s, 'h20), 32'd0);
       base_lo = $urandom;
       base_hi = $urandom;
       rd = 16'($urandom);
@@ -283,12 +309,14 @@ module rfe_apb_bridge_tb;
         write_reg(slice_reg(s, 'h1c), data);
         requests_before = config_seen.size();
         write_reg(slice_reg(s, 'h20), 32'd1);
+        wait_command(s);
         if (config_seen.size() != requests_before + 1) begin
           fail("configuration write not issued once");
         end else if (config_seen[$].slice != s || !config_seen[$].write || config_seen[$].conn != conn || config_seen[$].field != field || config_seen[$].wdata != data) begin
           fail("configuration write fields");
         end
         write_reg(slice_reg(s, 'h20), 32'd2);
+        wait_command(s);
         if (config_seen.size() != requests_before + 2 || config_seen[$].write) begin
           fail("configuration read not issued once");
         end
@@ -325,6 +353,78 @@ module rfe_apb_bridge_tb;
     cover_clearing_errors++;
     wait_clk_ready();
     register_pass();
+
+    // a command whose slice answers only after its RING_RD is written, as
+    // when segments ahead of the request wait for ring room. The access must
+    // not wait for the slice, so that the RING_RD write can follow it.
+    begin
+      int requests_before;
+      wait_command(0);
+      write_reg(slice_reg(0, 'h18), {22'd0, 2'd2, 8'd77});
+      write_reg(slice_reg(0, 'h1c), 32'hdead_beef);
+      config_hold_rd[0] = ring_rd[0];
+      config_wait_rd[0] = 1'b1;
+      requests_before = config_seen.size();
+      write_reg(slice_reg(0, 'h20), 32'd2);
+      read_reg(slice_reg(0, 'h20), 32'd1);
+
+      // while it is busy, a second command and writes of CONN_SEL and
+      // CONN_DATA are ignored, and other slices are served
+      write_reg(slice_reg(0, 'h20), 32'd1);
+      write_reg(slice_reg(0, 'h20), 32'd2);
+      write_reg(slice_reg(0, 'h18), 32'h0000_0111);
+      write_reg(slice_reg(0, 'h1c), 32'h0101_0101);
+      read_reg(slice_reg(0, 'h18), {22'd0, 2'd2, 8'd77});
+      read_reg(slice_reg(0, 'h1c), 32'hdead_beef);
+      write_reg(slice_reg(1, 'h18), {22'd0, 2'd1, 8'd5});
+      write_reg(slice_reg(1, 'h20), 32'd2);
+      wait_command(1);
+      read_reg(slice_reg(1, 'h1c), config_value(8'd5, 2'd1));
+      read_reg(slice_reg(0, 'h20), 32'd1);
+      if (config_seen.size() != requests_before + 2) begin
+        fail($sformatf("%0d configuration requests while a command was busy, expected 2", config_seen.size() - requests_before));
+      end
+
+      write_reg(slice_reg(0, 'h14), {16'd0, ring_rd[0] + 16'd1});
+      wait_command(0);
+      read_reg(slice_reg(0, 'h1c), config_value(8'd77, 2'd2));
+      config_wait_rd[0] = 1'b0;
+    end
+
+    // presetn alone while the slice holds its answer to a command, in each
+    // phase of the access. The first access after it goes to another slice
+    // and must be answered, before and after the slice answers.
+    for (int trial = 0; trial < 30; trial++) begin
+      int requests_before;
+      wait_command(0);
+      write_reg(slice_reg(0, 'h18), {22'd0, 2'd2, 8'd2});
+      config_hold[0] = 1'b1;
+      requests_before = config_seen.size();
+      fork
+        begin
+          apb(1'b1, slice_reg(0, 'h20), 32'd2, rdata, slverr);
+        end
+        begin
+          repeat (2 * trial) @(negedge clk);
+          @(negedge pclk);
+          presetn = 1'b0;
+          repeat (4) @(negedge pclk);
+          presetn = 1'b1;
+          cover_apb_resets++;
+        end
+      join
+      fork
+        read_reg(slice_reg(1, 'h0c), {27'd0, ring_size[1]});
+        begin
+          repeat (300) @(posedge clk);
+          config_hold[0] = 1'b0;
+        end
+      join
+      wait_command(0);
+      if (config_seen.size() > requests_before + 1) begin
+        fail($sformatf("presetn produced %0d configuration requests for one access", config_seen.size() - requests_before));
+      end
+    end
 
     // clk reset alone in each phase of a register write. A replay of the
     // write on the freshly reset registers would leave RING_RD nonzero.
@@ -404,6 +504,7 @@ module rfe_apb_bridge_tb;
       join
       // first access after the reset ends must be served as made
       write_reg(slice_reg(1, 'h14), 32'(trial));
+      wait_command(1);
       read_reg(slice_reg(1, 'h14), 32'(trial));
       repeat (100) @(posedge clk);
       if (config_seen.size() > requests_before + 1) begin

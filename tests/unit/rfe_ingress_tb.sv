@@ -58,7 +58,13 @@ module rfe_ingress_tb;
     cycle++;
   end
 
-  // the model follows the transfers as they happen
+  // the model follows the transfers as they happen. A request taken inside
+  // a segment waits for that segment's last beat, and no segment may start
+  // while it waits.
+  bit   cfg_waiting = 1'b0;
+  item_t cfg_item;
+  int   cfg_inside = 0;
+
   always @(posedge clk) begin
     if (rst_n && ing_tvalid && ing_tready) begin
       item_t e;
@@ -70,6 +76,10 @@ module rfe_ingress_tb;
       if (break_mode == 1) begin
         n = 32;
       end
+      if (!in_segment && cfg_waiting) begin
+        $display("FAIL: a segment started while a request waited for its slot");
+        errors++;
+      end
       e.cfg = 1'b0;
       e.first = !in_segment;
       e.last = ing_tlast;
@@ -80,15 +90,15 @@ module rfe_ingress_tb;
       expected.push_back(e);
       in_segment = !ing_tlast;
       accepted++;
-      if (cfg_valid && cfg_ready) begin
-        $display("FAIL: a beat and a request taken together");
-        errors++;
+      if (!in_segment && cfg_waiting) begin
+        expected.push_back(cfg_item);
+        cfg_waiting = 1'b0;
       end
     end
     if (rst_n && cfg_valid && cfg_ready) begin
       item_t e;
-      if (in_segment) begin
-        $display("FAIL: request taken inside a segment");
+      if (cfg_waiting) begin
+        $display("FAIL: a second request taken while one waits");
         errors++;
       end
       e.cfg = 1'b1;
@@ -98,7 +108,13 @@ module rfe_ingress_tb;
       e.seq = '0;
       e.count = '0;
       e.data = {221'd0, cfg_write, cfg_field, cfg_wdata};
-      expected.push_back(e);
+      if (in_segment) begin
+        cfg_item = e;
+        cfg_waiting = 1'b1;
+        cfg_inside++;
+      end else begin
+        expected.push_back(e);
+      end
     end
     if ((ing_tready || cfg_ready) && !init_done) begin
       $display("FAIL: ready before the context clear is done");
@@ -120,8 +136,34 @@ module rfe_ingress_tb;
     end
   end
 
+  bit hold_out = 1'b0;
+
   always @(posedge clk) begin
-    ig_ready <= (int'($urandom % 100) >= out_bp);
+    ig_ready <= !hold_out && (int'($urandom % 100) >= out_bp);
+  end
+
+  // a request must be taken within a few cycles whatever the stream does,
+  // once the context clear is done and the one before it has left
+  int cfg_wait = 0;
+  int cfg_wait_max = 0;
+  int cfg_taken = 0;
+  int cfg_left = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && cfg_valid && cfg_ready) begin
+      cfg_taken++;
+    end
+    if (rst_n && ig_valid && ig_ready && ig_cfg) begin
+      cfg_left++;
+    end
+    if (rst_n && init_done && cfg_valid && !cfg_ready && cfg_taken == cfg_left) begin
+      cfg_wait++;
+    end else begin
+      cfg_wait = 0;
+    end
+    if (cfg_wait > cfg_wait_max) begin
+      cfg_wait_max = cfg_wait;
+    end
   end
 
   // inputs change at the falling edge
@@ -162,26 +204,30 @@ module rfe_ingress_tb;
   bit stop_cfg = 1'b0;
   int cfg_sent = 0;
 
+  task automatic request();
+    cfg_valid = 1'b1;
+    cfg_write = $urandom;
+    cfg_conn = 8'($urandom);
+    cfg_field = 2'($urandom);
+    cfg_wdata = $urandom;
+    #0.1;
+    while (!cfg_ready) begin
+      @(negedge clk);
+      #0.1;
+    end
+    @(posedge clk);
+    @(negedge clk);
+    cfg_valid = 1'b0;
+    cfg_sent++;
+  endtask
+
   initial begin
     cfg_valid = 1'b0;
     @(posedge rst_n);
     while (!stop_cfg) begin
       @(negedge clk);
       if (($urandom % 40) == 0) begin
-        cfg_valid = 1'b1;
-        cfg_write = $urandom;
-        cfg_conn = 8'($urandom);
-        cfg_field = 2'($urandom);
-        cfg_wdata = $urandom;
-        #0.1;
-        while (!cfg_ready) begin
-          @(negedge clk);
-          #0.1;
-        end
-        @(posedge clk);
-        @(negedge clk);
-        cfg_valid = 1'b0;
-        cfg_sent++;
+        request();
       end
     end
   end
@@ -202,6 +248,49 @@ module rfe_ingress_tb;
     init_done = 1'b1;
     for (int n = 0; n < 300; n++) begin
       segment(1 + int'($urandom % 8));
+    end
+
+    // the slice stops taking items inside a long segment, as it does while
+    // the ring is full, and a request arrives. It is taken at once and
+    // follows the segment.
+    stop_cfg = 1'b1;
+    repeat (40) @(posedge clk);
+    t0 = accepted;
+    fork
+      segment(12);
+      begin
+        wait (accepted > t0 + 1 && in_segment);
+        repeat (3) @(posedge clk);
+        hold_out = 1'b1;
+        repeat (20) @(posedge clk);
+        @(negedge clk);
+        fork
+          request();
+          begin
+            repeat (200) @(posedge clk);
+          end
+        join_any
+        if (!cfg_waiting) begin
+          $display("FAIL: a request waited for a stalled segment (%0d cycles)", cfg_wait);
+          errors++;
+        end
+        hold_out = 1'b0;
+        wait fork;
+      end
+    join
+    repeat (20) @(posedge clk);
+    if (cfg_waiting || expected.size() != 0) begin
+      $display("FAIL: the request never followed the stalled segment");
+      errors++;
+    end
+    for (int n = 0; n < 40; n++) begin
+      fork
+        segment(1 + int'($urandom % 8));
+        begin
+          repeat ($urandom % 12) @(negedge clk);
+          request();
+        end
+      join
     end
 
     // full rate with no gaps, no back-pressure and no requests
@@ -227,7 +316,16 @@ module rfe_ingress_tb;
       $display("FAIL: %0d items not seen", expected.size());
       errors++;
     end
-    $display("beats %0d  requests %0d  full-rate run: 200 beats in %0d cycles", accepted, cfg_sent, full_rate);
+    $display("beats %0d  requests %0d (%0d inside a segment)  longest wait for a request %0d  full-rate run: 200 beats in %0d cycles",
+             accepted, cfg_sent, cfg_inside, cfg_wait_max, full_rate);
+    if (cfg_inside < 10) begin
+      $display("FAIL: only %0d requests taken inside a segment", cfg_inside);
+      errors++;
+    end
+    if (cfg_wait_max > 4) begin
+      $display("FAIL: a request waited %0d cycles to be taken", cfg_wait_max);
+      errors++;
+    end
     if (full_rate > 202) begin
       $display("FAIL: full-rate run too slow");
       errors++;
