@@ -169,7 +169,9 @@ A ring entry (an untagged FPDU's payload, or a spilled piece) is written from
 the start of its entry and occupies ceil(length/32) units. A spilled piece
 includes the ULPDU_Length bytes. An entry that reaches the end of the ring
 continues at the ring base, and ``ring_offset`` is the offset of the entry's
-first byte. A zero-length entry takes no space and has no ring run.
+first byte. A zero-length entry takes no space and has no ring run. The
+largest entry is a spilled piece of 8,192 bytes (256 units), so the smallest
+ring, 512 units, holds it with the one free unit that the write port keeps.
 
 Kind 1 is sent for the tagged FPDU with L = 1 and carries that FPDU's TO and
 payload length. FPDUs with L = 0 give no notification. A segment dropped
@@ -187,7 +189,7 @@ except the reserved bits, which are 0.
 
 A write of the control word clears ``perr`` and leaves the expected MSN and
 ``msn_known`` alone, and a write of field 1 sets ``msn_known``. Every RW
-register resets to 0 on ``rst_n``, except ``RING_SIZE``, which resets to 7, its
+register resets to 0 on ``rst_n``, except ``RING_SIZE``, which resets to 9, its
 smallest legal value. Every W beat carries at least one
 strobe, and the strobes of a burst form one contiguous run.
 
@@ -636,10 +638,18 @@ Where requests meet
      - both clear it and both are fenced. Which one sees the valid entry is
        free, and the other fails with code 1.
    * - context entry
-     - a configuration request and a segment of the same connection
-     - ``ing_tready`` is low in the cycle of every ``cfg_*`` transfer, so the
-       request is applied after every segment of the connection accepted
-       before it and before every later one
+     - a ``CONN_CMD`` command and a segment of the same connection
+     - the command is applied after every segment of the connection whose
+       first beat was accepted before the ``CONN_CMD`` access started, and
+       before every segment whose first beat is accepted after the access
+       completed. In between the order is free. At the slice ``ing_tready``
+       is low in the cycle of every ``cfg_*`` transfer, so the request is
+       applied after every segment of the connection accepted before it and
+       before every later one
+   * - ``CONN_CMD``
+     - a second command, or a write of ``CONN_SEL`` or ``CONN_DATA``, while
+       the slice's ``BUSY`` is 1
+     - as given in Interface, Registers
    * - context cache
      - a segment of a new connection while every entry is pinned
      - ``ing_tready`` stays low until a segment releases its entry
@@ -707,8 +717,11 @@ four-phase request and acknowledge that both idle at 0, each passed through a
 two-flop ``rfe_sync``. The bridge sets up the address, write flag and write
 data, then raises the request. ``rfe_regs`` takes an access only on a rising
 request seen after its own reset, so after ``rst_n`` it first waits for the
-request to be low. When the access is done it raises the acknowledge, and it
-holds the read data until it sees the request fall. It lowers the acknowledge
+request to be low. It reads the address, write flag and write data only in
+the cycle in which it takes the access, because after ``presetn`` the bridge
+may set up the next access while ``rfe_regs`` still answers the last one. When
+the access is done it raises the acknowledge, and it holds the read data until
+it sees the request fall. It lowers the acknowledge
 once it sees the request low. The bridge raises no new request until it sees
 the acknowledge low. The read data register of ``rfe_regs`` has no reset, so
 that a read whose acknowledge the bridge has already seen returns the data
