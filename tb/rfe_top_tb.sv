@@ -718,15 +718,31 @@ module rfe_top_tb;
     return 12'(32'h100 + 32'h40 * s + offset);
   endfunction
 
+  // the APB write of CONN_CMD may end before the slice has done the
+  // request, so its busy bit is polled before the result is relied on
+  localparam int CONN_BUSY_POLLS = 200;
+
+  task automatic wait_conn_done(int s);
+    bit [31:0] value;
+    int polls = 0;
+    do begin
+      reg_read(slice_reg(s, 'h20), value);
+      polls++;
+    end while (value[0] && polls < CONN_BUSY_POLLS);
+    if (value[0]) fail($sformatf("slice %0d CONN_CMD still busy after %0d reads", s, polls));
+  endtask
+
   task automatic conn_write(int s, int conn, int field, bit [31:0] data);
     reg_write(slice_reg(s, 'h18), {22'h0, 2'(field), 8'(conn)});
     reg_write(slice_reg(s, 'h1C), data);
     reg_write(slice_reg(s, 'h20), 32'd1);
+    wait_conn_done(s);
   endtask
 
   task automatic conn_read(int s, int conn, int field, output bit [31:0] data);
     reg_write(slice_reg(s, 'h18), {22'h0, 2'(field), 8'(conn)});
     reg_write(slice_reg(s, 'h20), 32'd2);
+    wait_conn_done(s);
     reg_read(slice_reg(s, 'h1C), data);
   endtask
 
