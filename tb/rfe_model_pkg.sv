@@ -704,7 +704,8 @@ package rfe_model_pkg;
           contexts[conn].msn = msn + l_bit;
           contexts[conn].msn_known = 1;
         end
-        if (opcode == 4 || opcode == 6) begin
+        // a Send with Invalidate invalidates once, at its FPDU with L = 1
+        if ((opcode == 4 || opcode == 6) && l_bit) begin
           code = top.lookup(1, inv_stag, 0, 0, contexts[conn].pd, addr);
           if (code != 0) begin
             error(conn, STATUS_LOOKUP, $sformatf("invalidate %0d conn %0d stag %h", code, conn, inv_stag), code, inv_stag);
@@ -716,7 +717,7 @@ package rfe_model_pkg;
         offset = top.ring_put(slice, payload, item);
         item.data[0] = notification(KIND_UNTAGGED, slice, conn, opcode, l_bit, STATUS_GOOD, 0, msn, mo,
                                     payload.size(), offset, qn[3:0]);
-        if (opcode == 4 || opcode == 6) begin
+        if ((opcode == 4 || opcode == 6) && l_bit) begin
           item.invalidates = 1;
           item.inval_index = inv_stag[17:8];
         end

@@ -184,6 +184,7 @@ module rfe_top_tb;
   rfe_random random;
   int errors = 0;
   int error_lines = 40;
+  int error_base = 0;
   int cycle_limit = 200000;
 
   rfe_top_model model;
@@ -198,7 +199,7 @@ module rfe_top_tb;
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= error_lines) $display("error at cycle %0d: %s", cycle, text);
+    if (errors - error_base <= error_lines) $display("error at cycle %0d: %s", cycle, text);
   endfunction
 
   initial begin
@@ -219,10 +220,12 @@ module rfe_top_tb;
     end
   end
 
-  // watchdog
+  // watchdog, for each test of the run
+  int test_start = 0;
+
   initial begin
     #1;
-    wait (cycle >= cycle_limit);
+    wait (cycle - test_start >= cycle_limit);
     $display("BENCH FAIL watchdog: %0d cycles without finishing %s", cycle, test);
     $finish;
   end
@@ -232,6 +235,7 @@ module rfe_top_tb;
   int aw_stall = 0;
   int w_stall = 0;
   int b_delay = 0;
+  int b_extra = 0;
   int ntf_stall = 0;
   int upd_gap = 0;
   int apb_gap = 0;
@@ -239,6 +243,7 @@ module rfe_top_tb;
   bit b_fail[4];
   bit ing_hold[4];
   bit host_hold[4];
+  bit ntf_hold = 0;
 
   // ingress drivers
   rfe_segment send_queue[4][$];
@@ -394,7 +399,7 @@ module rfe_top_tb;
     if (w_index[p] == burst.beats) begin
       void'(aw_queue[p].pop_front());
       w_index[p] = 0;
-      b_due[p].push_back(cycle + 1 + ((b_delay > 0) ? random.range(0, b_delay) : 0));
+      b_due[p].push_back(cycle + 1 + b_extra + ((b_delay > 0) ? random.range(0, b_delay) : 0));
     end
   endfunction
 
@@ -479,6 +484,7 @@ module rfe_top_tb;
 
   // notification sink
   int notifications = 0;
+  int slice_notifications[4];
   int tagged_seen[4];
   int ntf_cycles[$];
   bit ntf_waiting = 0;
@@ -521,6 +527,7 @@ module rfe_top_tb;
     if ((value[3:0] == KIND_UNTAGGED || value[3:0] == KIND_SPILL) && value[102:89] != 0)
       ring_consumed[s] = (value[118:103] + (value[102:89] + 31) / 32) % (1 << model.ring_log2[s]);
     notifications++;
+    slice_notifications[s]++;
     if (value[3:0] == KIND_TAGGED) tagged_seen[s]++;
     ntf_cycles.push_back(cycle);
     if (model.expected[s].size() == 0) begin
@@ -553,7 +560,7 @@ module rfe_top_tb;
       if (ntf_valid && ntf_ready) receive_notification(ntf_data);
       ntf_waiting = ntf_valid && !ntf_ready;
       ntf_last = ntf_data;
-      ntf_ready <= !(ntf_stall > 0 && random.percent(ntf_stall));
+      ntf_ready <= !(ntf_stall > 0 && random.percent(ntf_stall)) && !ntf_hold;
     end
   end
 
@@ -2919,23 +2926,822 @@ module rfe_top_tb;
     check_sticky();
   endtask
 
-  initial begin
-    #2;
-    case (test)
-      "workload": test_workload();
-      "framing": test_framing();
-      "context": test_context();
-      "table": test_table();
-      "backpressure": test_backpressure();
-      "mixed": test_mixed();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "registers": test_registers();
-      "host": test_host();
-      "drops": test_drops();
-      "tags": test_tags();
-      default: fail($sformatf("no test named %s", test));
+  // cases that can stop a slice or hold the bus start from reset each, so
+  // that one case's fault leaves the next a clean design
+  bit [63:0] case_ring_base[4];
+  int case_ring_log2[4];
+  int case_drain;
+  int only_case = -1;
+  bit case_abandoned;
+  bit apb_held;
+  bit ntf_toggling;
+
+  typedef struct {
+    int slice;
+    int conn;
+    bit error_bit;
+  } state_check_t;
+
+  state_check_t state_checks[$];
+
+  // the partner models back to their defaults and the bench's expectations
+  // cleared, as at the start of a run
+  function automatic void clear_bench();
+    forget_all();
+    for (int s = 0; s < 4; s++) begin
+      ring_reader[s] = 0;
+      ring_paused[s] = 0;
+      ring_consumed[s] = 0;
+      ring_freed[s] = 0;
+      b_hold[s] = 0;
+      b_fail[s] = 0;
+      host_hold[s] = 0;
+      ing_hold[s] = 0;
+      sent[s].delete();
+      case_ring_base[s] = 64'h0000_00D0_0000_0000 + 64'h0100_0000 * s;
+      case_ring_log2[s] = 16;
+    end
+    ing_gap = 0;
+    aw_stall = 0;
+    w_stall = 0;
+    b_delay = 0;
+    b_extra = 0;
+    ntf_stall = 0;
+    upd_gap = 0;
+    apb_gap = 0;
+    apb_chain = 0;
+    progress_watch = 0;
+    ntf_hold = 0;
+    ntf_toggling = 0;
+    case_drain = 20000;
+    case_abandoned = 0;
+    state_checks.delete();
+  endfunction
+
+  // rst_n falls between clock edges, so that the bench's reset checks count
+  // the same edges as the design
+  task automatic restart();
+    for (int s = 0; s < 4; s++) ring_reader[s] = 0;
+    // a ring read that the host has begun ends before the resets
+    if (!apb_held) begin
+      for (int waited = 0, idle = 0; idle < 100 && waited < 5000; waited++) begin
+        idle = apb_busy ? 0 : idle + 1;
+        clocks(1);
+      end
+    end
+    clear_bench();
+    apb_held = 0;
+    @(negedge clk);
+    bring_up();
+  endtask
+
+  // a RING_SIZE of 0 leaves the ring at its reset size
+  task automatic case_setup();
+    bit [31:0] value;
+    for (int s = 0; s < 4; s++) begin
+      model.ring_base[s] = case_ring_base[s];
+      model.ring_wr[s] = 0;
+      write_all('{slice_reg(s, 'h04), slice_reg(s, 'h08)}, '{case_ring_base[s][31:0], case_ring_base[s][63:32]});
+      if (case_ring_log2[s] > 0) begin
+        write_all('{slice_reg(s, 'h0C)}, '{case_ring_log2[s]});
+        model.ring_log2[s] = case_ring_log2[s];
+      end else begin
+        reg_read(slice_reg(s, 'h0C), value);
+        model.ring_log2[s] = value[4:0];
+      end
+      foreach (conns[s][c]) configure_conn(conns[s][c]);
+    end
+    wait_upd();
+  endtask
+
+  // waits until a slice has at most left notifications to give, or has
+  // given none for idle cycles
+  task automatic wait_notified(int s, int left, int idle);
+    int quiet = 0;
+    int seen = slice_notifications[s];
+    while (model.expected[s].size() > left && quiet < idle) begin
+      clocks(1);
+      quiet = (slice_notifications[s] == seen) ? quiet + 1 : 0;
+      seen = slice_notifications[s];
+    end
+  endtask
+
+  function automatic rfe_segment one_fpdu(rfe_conn item, rfe_fpdu fpdu);
+    rfe_fpdu fpdus[$];
+    fpdus.push_back(fpdu);
+    return whole_segment(item, fpdus);
+  endfunction
+
+  function automatic void expect_status(int s, int from, bit [2:0] status);
+    for (int i = from; i < model.expected[s].size(); i++) model.expected[s][i].data[0][21:19] = status;
+  endfunction
+
+  // a region at a 4 KB aligned base, so that TO sets the host offset
+  function automatic void aligned_region(rfe_conn item, int index, bit [63:0] base,
+                                         int unsigned length = 32'h0010_0000);
+    give_region(item, index, base, length, 1'b1);
+    item.to = 0;
+  endfunction
+
+  // the wrong QNs of each untagged opcode
+  localparam int QN_VALUES = 7;
+  localparam bit [31:0] QN_TRIED[QN_VALUES] = '{0, 1, 2, 3, 7, 32'h0001_0000, 32'hFFFF_FFFF};
+  localparam bit [3:0] UNTAGGED_OPCODES[6] = '{1, 3, 4, 5, 6, 7};
+
+  function automatic bit [31:0] right_qn(bit [3:0] opcode);
+    return (opcode == 1) ? 1 : (opcode == 7) ? 2 : 0;
+  endfunction
+
+  // FPDU counts of the short-FPDU segments on slices 0 to 3
+  localparam int SHORT_COUNTS[4] = '{402, 6, 10, 11};
+
+  // FPDU sizes of the long RDMA Writes, and segments of each
+  localparam int LONG_SIZES[3] = '{146, 240, 526};
+  localparam int LONG_SEGMENTS = 36;
+
+  // ingress beats per cycle from the first beat to the last of the
+  // segments sent on a slice, which are then forgotten
+  function automatic real run_rate(int s);
+    int beats = 0;
+    real rate;
+    foreach (sent[s][i]) beats += sent[s][i].beats;
+    rate = real'(beats) / real'(sent[s][$].last_cycle - sent[s][0].first_cycle + 1);
+    sent[s].delete();
+    return rate;
+  endfunction
+
+  // rate windows, in cycles after every slice has taken its first beat
+  localparam int RATE_WARMUP = 500;
+  localparam int RATE_WINDOW = 3000;
+
+  // connections, regions and ring sizes of each case
+  function automatic void prepare_case(int id);
+    case (id)
+      0, 1: begin
+        case_ring_log2[0] = 9;
+        void'(open_conn(0, 40, 0, 1));
+      end
+      2: begin
+        for (int s = 0; s < 4; s++) begin
+          rfe_conn item = open_conn(s, 30, 1, 1);
+          aligned_region(item, 64 * s + 30, 64'h0000_0C00_0000_0000 + 64'h0010_0000 * s);
+        end
+      end
+      3: begin
+        case_ring_log2[0] = 0;
+        void'(open_conn(0, 42, 0, 1));
+        void'(open_conn(0, 43, 1, 1));
+        void'(open_conn(0, 44, 0, 1));
+      end
+      4: begin
+        for (int s = 0; s < 4; s++) begin
+          void'(open_conn(s, 3, 0, 1));
+          void'(open_conn(s, 4, 1, 1));
+          void'(open_conn(s, 5, 1, 1));
+        end
+      end
+      5: begin
+        for (int s = 0; s < 4; s += 2) begin
+          rfe_conn item = open_conn(s, 45, 1, 1);
+          aligned_region(item, 64 * s + 45, 64'h0000_0C10_0000_0000 + 64'h0010_0000 * s);
+        end
+      end
+      6: begin
+        for (int i = 0; i < 6 * (QN_VALUES - 1); i++) void'(open_conn(i % 4, 100 + i, 1, 1));
+      end
+      7: begin
+        for (int s = 1; s < 3; s++) begin
+          rfe_conn item = open_conn(s, 47, 1, 1);
+          aligned_region(item, 64 * s + 47, 64'h0000_0C20_0000_0000 + 64'h0010_0000 * s);
+        end
+      end
+      8: begin
+        for (int s = 0; s < 4; s++) begin
+          rfe_conn item = open_conn(s, 1, 1, 1);
+          aligned_region(item, 64 * s + 1, 64'h0000_0C30_0000_0000 + 64'h0010_0000 * s);
+          for (int k = 0; k < 4; k++) void'(open_conn(s, 60 + k, 1, 1));
+        end
+      end
+      9, 10, 11, 12, 13, 14: begin
+        for (int s = 0; s < 4; s++) begin
+          rfe_conn item = open_conn(s, 50, 0, 1);
+          aligned_region(item, 64 * s + 50, 64'h0000_0C40_0000_0000 + 64'h0100_0000 * s);
+        end
+      end
+      15, 16: begin
+        rfe_conn item = open_conn(0, 51, id == 15, 1);
+        aligned_region(item, 51, 64'h0000_0C50_0000_0000, 32'h0040_0000);
+      end
+      17: begin
+        rfe_conn first = open_conn(0, 52, 0, 1);
+        aligned_region(first, 52, 64'h0000_0C60_0000_0000);
+        for (int c = 1; c < 20; c++) begin
+          rfe_conn item = open_conn(0, 52 + c, 0, 1);
+          item.pd = first.pd;
+          item.stag = first.stag;
+          item.index = first.index;
+          item.to = 64'h8000 * c;
+        end
+      end
+      18: begin
+        case_ring_log2[0] = 9;
+        void'(open_conn(0, 2, 1, 1));
+      end
+      19: begin
+        case_ring_log2[1] = 12;
+        void'(open_conn(0, 2, 1, 1));
+      end
+      default: begin
+      end
     endcase
+  endfunction
+
+  // one 8 KB segment of 128 separate messages of 64 bytes: Sends, or RDMA
+  // Writes each to its own 64-byte host line at the given offset
+  function automatic rfe_segment message_segment(rfe_conn item, bit is_write, int unsigned offset);
+    rfe_fpdu fpdus[$];
+    for (int k = 0; k < 128; k++) begin
+      if (is_write) begin
+        item.to = {item.to[63:6], 6'(offset)} + 64'd64;
+        fpdus.push_back(write_sized(item, 64));
+      end else begin
+        fpdus.push_back(send_of(item, 64 - 2 - UNTAGGED_HEADER - 4));
+      end
+    end
+    return whole_segment(item, fpdus);
+  endfunction
+
+  // keeps two segments queued on each busy slice and counts what every
+  // slice gives in the window
+  task automatic rate_window(bit [3:0] busy, bit is_write, int unsigned offset, output int given[4],
+                             output int taken[4]);
+    int started = 0;
+    int waited = 0;
+    int first_beats[4];
+    for (int s = 0; s < 4; s++) begin
+      given[s] = 0;
+      taken[s] = 0;
+      first_beats[s] = beats_accepted[s];
+    end
+    while (started != busy && waited < 5000) begin
+      for (int s = 0; s < 4; s++) begin
+        if (busy[s] && send_queue[s].size() < 2) queue_segment(message_segment(conns[s][0], is_write, offset));
+        if (busy[s] && beats_accepted[s] > first_beats[s]) started[s] = 1;
+      end
+      clocks(1);
+      waited++;
+    end
+    for (int c = 0; c < RATE_WARMUP + RATE_WINDOW; c++) begin
+      if (c == RATE_WARMUP) begin
+        for (int s = 0; s < 4; s++) begin
+          given[s] = -slice_notifications[s];
+          taken[s] = -beats_accepted[s];
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (busy[s] && send_queue[s].size() < 2) queue_segment(message_segment(conns[s][0], is_write, offset));
+      end
+      clocks(1);
+    end
+    for (int s = 0; s < 4; s++) begin
+      given[s] += slice_notifications[s];
+      taken[s] += beats_accepted[s];
+    end
+  endtask
+
+  // the case's stimulus and its own checks
+  task automatic run_case(int id);
+    rfe_fpdu fpdus[$];
+    rfe_conn item;
+    bit [31:0] value;
+    int given[4];
+    int taken[4];
+    int from;
+
+    case (id)
+      // a ring of 511 free units, 384 of them held by the host until its
+      // next notification: the first Send's 104 units fit and the second's
+      // 57 must wait for that notification
+      0: begin
+        step("two Sends in one segment, the second waiting for room that the first one's notification frees");
+        item = conns[0][0];
+        repeat (3) queue_segment(one_fpdu(item, send_of(item, 4096)));
+        drain(10000);
+        fpdus.push_back(send_of(item, 3300));
+        fpdus.push_back(send_of(item, 1800));
+        queue_segment(whole_segment(item, fpdus));
+        wait_notified(0, 1, 3000);
+        if (model.expected[0].size() > 1)
+          fail("slice 0 gave no notification for a Send of 104 units in 3,000 cycles with 127 units free");
+        ring_reader[0] = 1;
+        case_drain = 8000;
+      end
+
+      // a run written past the 511 units that fit fails the host model's
+      // ring check
+      1: begin
+        step("520 one-unit entries with RING_RD held at 0 in a ring of 512 units");
+        item = conns[0][0];
+        ring_reader[0] = 1;
+        ring_paused[0] = 1;
+        for (int k = 0; k < 520; k++) begin
+          fpdus.push_back(send_of(item, 32));
+          if (fpdus.size() == 146 || k == 519) begin
+            queue_segment(whole_segment(item, fpdus));
+            fpdus.delete();
+          end
+        end
+        wait_notified(0, 9, 2000);
+        if (model.expected[0].size() > 9)
+          fail($sformatf("slice 0 notified %0d of the 511 one-unit entries that fit its ring",
+                         520 - model.expected[0].size()));
+        step("the other nine wait until the host frees the ring");
+        ring_paused[0] = 0;
+        case_drain = 8000;
+      end
+
+      // the marker alone on slices 0 and 2 and split in two on slices 1 and
+      // 3, after first pieces of six lengths that end in different lanes of
+      // a staging row, and a bad CRC in the last piece on slice 3
+      2: begin
+        step("spilled FPDUs whose marker arrives as a segment of its own");
+        for (int s = 0; s < 4; s++) begin
+          rfe_stream stream = conns[s][0].stream;
+          item = conns[s][0];
+          for (int trial = 0; trial < 6; trial++) begin
+            rfe_fpdu fpdu;
+            int unsigned ahead;
+            while (!stream.started || to_marker(stream) < 400) queue_segment(one_fpdu(item, write_sized(item, 128)));
+            queue_segment(one_fpdu(item, write_sized(item, to_marker(stream) - 200 - 4 * (6 * s + trial))));
+            ahead = to_marker(stream);
+            fpdu = (trial % 2) ? send_of(item, payload_for(ahead + 100, 0)) : write_sized(item, (ahead + 100) & ~32'h3);
+            fpdu.bad_crc = s == 3 && trial == 5;
+            stream.add(fpdu);
+            queue_segment(stream.cut(ahead));
+            if (s % 2 == 0) begin
+              queue_segment(stream.cut(4));
+            end else begin
+              queue_segment(stream.cut(2));
+              queue_segment(stream.cut(2));
+            end
+            queue_segment(stream.cut_all());
+          end
+          neighbor_traffic(item);
+          state_checks.push_back('{s, stream.conn, s == 3});
+        end
+        case_drain = 8000;
+      end
+
+      3: begin
+        step("RING_SIZE from reset holds the largest entry, 256 units with one left free");
+        if (model.ring_log2[0] < 9)
+          fail($sformatf("RING_SIZE resets to %0d, a ring too small for an entry of 256 units", model.ring_log2[0]));
+        for (int size = 0; size < 9; size++) begin
+          write_all('{slice_reg(2, 'h0C)}, '{size});
+          reg_read(slice_reg(2, 'h0C), value);
+          if (value < 9 || value > 16)
+            fail($sformatf("RING_SIZE reads %0d after a write of %0d, a ring too small for an entry of 256 units",
+                           value, size));
+        end
+        write_all('{slice_reg(2, 'h0C)}, '{model.ring_log2[2]});
+
+        // each entry is freed before the next is sent, so that no run waits
+        // for room
+        step("a Send of 5,000 bytes and a zero-length Send of another connection at the reset RING_SIZE");
+        ring_reader[0] = 1;
+        item = conns[0][0];
+        queue_segment(one_fpdu(item, send_of(item, 5000)));
+        queue_segment(one_fpdu(conns[0][1], send_of(conns[0][1], 0)));
+        drain(8000);
+
+        step("a Send of 8,166 bytes and a spilled piece of 8,191 bytes, 256 units each");
+        if (model.outstanding() == 0) begin
+          queue_segment(one_fpdu(item, send_of(item, 8166)));
+          drain(8000);
+          item = conns[0][2];
+          item.stream.add(send_of(item, 8166));
+          queue_segment(item.stream.cut(8191));
+          queue_segment(item.stream.cut_all());
+          drain(8000);
+          queue_segment(one_fpdu(conns[0][1], send_of(conns[0][1], 64)));
+        end
+        case_drain = 8000;
+      end
+
+      4: begin
+        step("segments of 8-byte FPDUs with ULPDU_Length 2, then Sends of two other connections");
+        for (int s = 0; s < 4; s++) begin
+          fpdus.delete();
+          for (int k = 0; k < SHORT_COUNTS[s]; k++) begin
+            rfe_fpdu fpdu = send_of(conns[s][0], 0);
+            fpdu.length_override = 2;
+            fpdus.push_back(fpdu);
+          end
+          queue_segment(whole_segment(conns[s][0], fpdus));
+          for (int c = 1; c < 3; c++) queue_segment(one_fpdu(conns[s][c], send_of(conns[s][c], 100)));
+          for (int c = 0; c < 3; c++) state_checks.push_back('{s, conns[s][c].stream.conn, c == 0});
+        end
+        case_drain = 8000;
+      end
+
+      5: begin
+        step("error responses to two RDMA Writes at consecutive TOs in one segment");
+        b_fail[0] = 1;
+        b_fail[2] = 1;
+        item = conns[0][0];
+        from = model.expected[0].size();
+        fpdus.push_back(write_of(item, 57));
+        fpdus.push_back(write_of(item, 19));
+        queue_segment(whole_segment(item, fpdus));
+        expect_status(0, from, 3'd6);
+
+        step("error responses to a Send, an RDMA Write and a Send in one segment");
+        item = conns[2][0];
+        from = model.expected[2].size();
+        fpdus.delete();
+        fpdus.push_back(send_of(item, 100));
+        fpdus.push_back(write_of(item, 57));
+        fpdus.push_back(send_of(item, 40));
+        queue_segment(whole_segment(item, fpdus));
+        expect_status(2, from, 3'd6);
+        drain(10000);
+        b_fail[0] = 0;
+        b_fail[2] = 0;
+        neighbor_traffic(conns[0][0]);
+        neighbor_traffic(conns[2][0]);
+      end
+
+      // the FPDU with the wrong QN is followed by a good Send in its segment
+      // and by a segment of its own, both dropped
+      6: begin
+        int i = 0;
+        step("untagged FPDUs of every opcode with each wrong QN, one connection each");
+        foreach (UNTAGGED_OPCODES[o]) begin
+          foreach (QN_TRIED[q]) begin
+            rfe_fpdu fpdu;
+            if (QN_TRIED[q] == right_qn(UNTAGGED_OPCODES[o])) continue;
+            item = conns[i % 4][i / 4];
+            fpdus.delete();
+            fpdu = send_of(item, 40, 1, UNTAGGED_OPCODES[o]);
+            fpdu.qn = QN_TRIED[q];
+            fpdus.push_back(fpdu);
+            fpdus.push_back(send_of(item, 40));
+            queue_segment(whole_segment(item, fpdus));
+            i++;
+          end
+        end
+        for (int k = 0; k < i; k++) queue_segment(one_fpdu(conns[k % 4][k / 4], send_of(conns[k % 4][k / 4], 40)));
+        for (int s = 0; s < 4; s++) state_checks.push_back('{s, conns[s][0].stream.conn, 1'b1});
+      end
+
+      7: begin
+        step("Sends with Invalidate of three FPDUs, then RDMA Writes that name the STag");
+        for (int s = 1; s < 3; s++) begin
+          item = conns[s][0];
+          fpdus.delete();
+          for (int k = 0; k < 3; k++) begin
+            rfe_fpdu fpdu = send_of(item, 100, k == 2, (s == 1) ? 4'd4 : 4'd6);
+            fpdu.inv_stag = item.stag;
+            fpdus.push_back(fpdu);
+          end
+          fpdus.push_back(write_sized(item, 128));
+          queue_segment(whole_segment(item, fpdus));
+          queue_segment(one_fpdu(item, write_sized(item, 128)));
+        end
+      end
+
+      // the drain side is held back, so that CRC verdicts wait, and each
+      // round one of four other connections sends a bad CRC
+      8: begin
+        step("Sends of one connection held back on the drain side, with a bad CRC of another connection each round");
+        w_stall = 50;
+        b_delay = 300;
+        ntf_toggling = 1;
+        fork
+          while (ntf_toggling) begin
+            ntf_hold = !ntf_hold;
+            clocks(random.range(100, 600));
+          end
+        join_none
+        for (int round = 0; round < 8; round++) begin
+          rfe_segment bad[4];
+          for (int s = 0; s < 4; s++) begin
+            rfe_fpdu fpdu;
+            queue_segment(full_segment(conns[s][0], random.range(2000, 8192), 64, 300, 100));
+            fpdu = send_of(conns[s][1 + round % 4], 40);
+            fpdu.bad_crc = 1;
+            bad[s] = one_fpdu(conns[s][1 + round % 4], fpdu);
+            queue_segment(bad[s]);
+          end
+          for (int s = 0; s < 4; s++) begin
+            for (int waited = 0; bad[s].last_cycle < 0 && waited < 20000; waited++) clocks(1);
+            configure_conn(conns[s][1 + round % 4]);
+          end
+        end
+        ntf_toggling = 0;
+        w_stall = 0;
+        b_delay = 0;
+        ntf_hold = 0;
+        case_drain = 60000;
+      end
+
+      9, 10, 11: begin
+        bit [3:0] busy = (id == 9) ? 4'b0001 : (id == 10) ? 4'b0011 : 4'b1111;
+        int total = 0;
+        real rate;
+        step($sformatf("64-byte Sends on %0d of the four slices", $countones(busy)));
+        rate_window(busy, 0, 0, given, taken);
+        for (int s = 0; s < 4; s++) total += given[s];
+        rate = real'(total) / real'(RATE_WINDOW);
+        // notifications leave a slice in bursts of up to four, so either end
+        // of the window can cut four per slice, 0.3% of the 3,000 cycles;
+        // 1% is allowed
+        $display("FIGURE short_send_notifications_per_cycle_slices_%0d %0.4f", $countones(busy), rate);
+        if (rate < ((id == 9) ? 0.495 : 0.99))
+          fail($sformatf("64-byte Sends on %0d of the four slices gave %0.4f notifications per cycle, below %0s",
+                         $countones(busy), rate, (id == 9) ? "0.5" : "1.0"));
+      end
+
+      12, 13, 14: begin
+        int unsigned offset = (id == 14) ? 24 : 0;
+        real rate;
+        b_extra = (id == 13) ? 9 : 0;
+        step($sformatf("separate 64-byte RDMA Writes at host offset %0d, B %0d cycles after WLAST", offset,
+                       2 + b_extra));
+        rate_window(4'b0001, 1, offset, given, taken);
+        rate = real'(taken[0]) / real'(RATE_WINDOW);
+        $display("FIGURE separate_write_beats_per_cycle_offset_%0d_b%0d %0.4f", offset, 2 + b_extra, rate);
+        // three W beats for every two ingress beats at offset 24; the 1%
+        // allowed covers a message cut by either end of the window
+        if (rate < ((offset == 0) ? 0.99 : 0.66))
+          fail($sformatf("separate 64-byte RDMA Writes at host offset %0d took %0.4f ingress beats per cycle, %0s",
+                         offset, rate, (offset == 0) ? "below 1.0" : "below 2/3"));
+      end
+
+      // runs end at a segment's end at the latest, and a run of up to
+      // 4,096 bytes crosses at most one 4 KB page of host memory
+      15: begin
+        real rate;
+        b_delay = 3;
+        item = conns[0][0];
+        foreach (LONG_SIZES[z]) begin
+          int unsigned payload = payload_for(LONG_SIZES[z], 1);
+          int count = (8192 - 80) / LONG_SIZES[z];
+          int bound = 0;
+          int bursts = bursts_done[0];
+          int stalled = 0;
+          step($sformatf("one RDMA Write in FPDUs of %0d bytes, FPDU-aligned segments of 8 KB", LONG_SIZES[z]));
+          for (int g = 0; g < LONG_SEGMENTS; g++) begin
+            fpdus.delete();
+            for (int k = 0; k < count; k++)
+              fpdus.push_back(write_sized(item, LONG_SIZES[z], g == LONG_SEGMENTS - 1 && k == count - 1));
+            queue_segment(whole_segment(item, fpdus));
+            bound += 2 * ((count * payload + 4096 - payload - 1) / (4096 - payload));
+          end
+          drain(20000);
+          foreach (sent[0][i]) stalled += sent[0][i].last_cycle - sent[0][i].first_cycle + 1 - sent[0][i].beats;
+          rate = run_rate(0);
+          bursts = bursts_done[0] - bursts;
+          $display("FIGURE long_write_beats_per_cycle_%0d %0.4f", LONG_SIZES[z], rate);
+          $display("FIGURE long_write_stalled_cycles_%0d %0d", LONG_SIZES[z], stalled);
+          $display("FIGURE long_write_bursts_%0d %0d", LONG_SIZES[z], bursts);
+          if (stalled > 0)
+            fail($sformatf("FPDUs of %0d bytes: %0d cycles without a beat inside segments", LONG_SIZES[z], stalled));
+          if (rate < 0.99)
+            fail($sformatf("FPDUs of %0d bytes: %0.4f ingress beats per cycle, below 1.0", LONG_SIZES[z], rate));
+          if (bursts > bound)
+            fail($sformatf("FPDUs of %0d bytes: %0d bursts, where runs of up to 4,096 bytes need at most %0d",
+                           LONG_SIZES[z], bursts, bound));
+          item.to += 64'h1_0000;
+        end
+      end
+
+      16: begin
+        int stalled = 0;
+        real rate;
+        step("RDMA Writes of two 240-byte FPDUs each, in separate places");
+        b_delay = 3;
+        item = conns[0][0];
+        for (int g = 0; g < LONG_SEGMENTS; g++) begin
+          fpdus.delete();
+          for (int k = 0; k < 17; k++) begin
+            fpdus.push_back(write_sized(item, 240, 0));
+            fpdus.push_back(write_sized(item, 240, 1));
+            item.to += 64;
+          end
+          queue_segment(whole_segment(item, fpdus));
+        end
+        drain(20000);
+        foreach (sent[0][i]) stalled += sent[0][i].last_cycle - sent[0][i].first_cycle + 1 - sent[0][i].beats;
+        rate = run_rate(0);
+        $display("FIGURE two_fpdu_write_beats_per_cycle %0.4f", rate);
+        $display("FIGURE two_fpdu_write_stalled_cycles %0d", stalled);
+        if (stalled > 0)
+          fail($sformatf("messages of two 240-byte FPDUs: %0d cycles without a beat inside segments", stalled));
+        if (rate < 0.99)
+          fail($sformatf("messages of two 240-byte FPDUs: %0.4f ingress beats per cycle, below 1.0", rate));
+      end
+
+      17: begin
+        real rate;
+        step("one-FPDU segments of 64 bytes over 20 connections, every segment a cache miss");
+        for (int k = 0; k < 300; k++) begin
+          item = conns[0][k % 20];
+          item.to = {item.to[63:6], 6'd0} + 64'd64;
+          queue_segment(one_fpdu(item, write_sized(item, 64, 0)));
+        end
+        drain(10000);
+        if (sent[0].size() == 300) begin
+          rate = real'(sent[0][299].first_cycle - sent[0][40].first_cycle) / 259.0;
+          $display("FIGURE miss_segment_cycles %0.4f", rate);
+          // one stray cycle over the 259 segments adds 0.004
+          if (rate > 4.01)
+            fail($sformatf("64-byte segments that miss the context cache take %0.4f cycles each, above 4", rate));
+        end else begin
+          fail($sformatf("%0d of 300 one-FPDU segments were taken", sent[0].size()));
+        end
+      end
+
+      // the host reads notifications but holds RING_RD until the ring is
+      // full, then asks for a connection's state and frees the ring behind it
+      18: begin
+        bit [31:0] unused;
+        bit slverr;
+        bit aborted;
+        bit release_slverr;
+        bit release_aborted;
+        bit command_done = 0;
+        bit release_done = 0;
+        item = conns[0][0];
+        step("Sends of 63 units fill a ring of 512 units and the staging while the host holds RING_RD");
+        ring_reader[0] = 1;
+        ring_paused[0] = 1;
+        repeat (32) queue_segment(one_fpdu(item, send_of(item, 2000)));
+        wait_notified(0, 0, 1000);
+        if (!(ing_tvalid[0] && !ing_tready[0])) fail("the full ring and staging do not hold ing0_tready low");
+
+        step("CONN_CMD 2 on an idle connection, with the RING_RD write queued behind it");
+        write_all('{slice_reg(0, 'h18)}, '{32'h0000_024D});
+        fork
+          begin
+            apb_access(1, slice_reg(0, 'h20), 32'd2, unused, slverr, aborted);
+            command_done = !aborted;
+          end
+        join_none
+        @(posedge pclk iff apb_psel);
+        fork
+          begin
+            ring_freed[0] = ring_consumed[0];
+            apb_access(1, slice_reg(0, 'h14), ring_freed[0], unused, release_slverr, release_aborted);
+            release_done = !release_aborted;
+          end
+        join_none
+        for (int k = 0; k < 200 && !(command_done && release_done); k++) @(posedge pclk);
+        if (!command_done) fail("CONN_CMD not answered on APB within 200 pclk cycles while the ring is full");
+        if (!release_done) fail("the RING_RD write behind CONN_CMD not answered within 200 pclk cycles");
+        if (!(command_done && release_done)) begin
+          apb_held = 1;
+          case_abandoned = 1;
+        end else begin
+          ring_paused[0] = 0;
+          wait_conn_done(0);
+          reg_read(slice_reg(0, 'h1C), value);
+          if (value != 0) fail($sformatf("state of the idle connection 77 reads %h, expected 0", value));
+        end
+      end
+
+      // slice 0 backs up behind a held write port while its CONN_CMD waits,
+      // and presetn comes in that access
+      19: begin
+        bit [31:0] unused;
+        bit slverr;
+        bit aborted;
+        bit read_slverr;
+        bit read_aborted;
+        bit read_done = 0;
+        int waited = 0;
+        item = conns[0][0];
+        step("Sends back up behind a held write port of slice 0");
+        host_hold[0] = 1;
+        repeat (15) begin
+          fpdus.delete();
+          repeat (4) fpdus.push_back(send_of(item, 2000));
+          queue_segment(whole_segment(item, fpdus));
+        end
+        for (int k = 0; k < 20000 && waited < 200; k++) begin
+          waited = (ing_tvalid[0] && !ing_tready[0]) ? waited + 1 : 0;
+          clocks(1);
+        end
+
+        step("presetn during CONN_CMD on slice 0, then a read of slice 1 RING_SIZE");
+        write_all('{slice_reg(0, 'h18)}, '{32'h0000_0202});
+        fork
+          apb_access(1, slice_reg(0, 'h20), 32'd2, unused, slverr, aborted);
+        join_none
+        @(posedge pclk iff apb_psel);
+        repeat (2) @(posedge pclk);
+        apb_reset();
+        fork
+          begin
+            apb_access(0, slice_reg(1, 'h0C), 0, value, read_slverr, read_aborted);
+            read_done = !read_aborted;
+          end
+        join_none
+        repeat (300) @(posedge pclk);
+        host_hold[0] = 0;
+        waited = 0;
+        for (int k = 0; k < 1500 && !read_done && waited < 200; k++) begin
+          @(posedge pclk);
+          if (model.expected[0].size() == 0) waited++;
+        end
+        if (!read_done) begin
+          fail("the read of slice 1 RING_SIZE after presetn was not answered once slice 0 had drained");
+          apb_held = 1;
+          case_abandoned = 1;
+        end else if (read_slverr || value != 12) begin
+          fail($sformatf("slice 1 RING_SIZE read %0d (PSLVERR %0d) after presetn, expected 12", value, read_slverr));
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  endtask
+
+  // runs of defect cases: stalls, status, rates and apb
+  task automatic test_cases(string name);
+    int first = (name == "stalls") ? 0 : (name == "status") ? 5 : (name == "rates") ? 9 : 18;
+    int last = (name == "stalls") ? 4 : (name == "status") ? 8 : (name == "rates") ? 17 : 19;
+    for (int s = 0; s < 4; s++) begin
+      automatic int reader = s;
+      fork
+        ring_reader_loop(reader);
+      join_none
+    end
+    void'($value$plusargs("case=%d", only_case));
+    for (int id = first; id <= last; id++) begin
+      if (only_case >= 0 && id != only_case) continue;
+      // each case shows its own first errors
+      error_base = errors;
+      restart();
+      prepare_case(id);
+      case_setup();
+      run_case(id);
+      if (case_abandoned) continue;
+      drain(case_drain);
+      // a stopped slice would hold the state reads
+      if (model.outstanding() == 0) begin
+        foreach (state_checks[i]) begin
+          bit [31:0] value;
+          state_check_t item = state_checks[i];
+          conn_read(item.slice, item.conn, 2, value);
+          if (value[2] != item.error_bit)
+            fail($sformatf("slice %0d conn %0d state %h, expected error %0d", item.slice, item.conn, value[3:0],
+                           item.error_bit));
+        end
+      end
+      compare_images();
+      check_sticky();
+    end
+  endtask
+
+  // +test=NAME runs one test, and +test=NAME+NAME several in turn, each from
+  // its own power-on. The k-th test of a run draws from seed + k, so that
+  // it sees the stimulus it sees in a run of its own.
+  initial begin
+    string parts[$];
+    int start = 0;
+    #2;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        parts.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (parts[k]) begin
+      if (k > 0) begin
+        clear_bench();
+        random = new(seed + k);
+        test_start = cycle;
+        @(negedge clk);
+      end
+      case (parts[k])
+        "workload": test_workload();
+        "framing": test_framing();
+        "context": test_context();
+        "table": test_table();
+        "backpressure": test_backpressure();
+        "mixed": test_mixed();
+        "resets": test_resets();
+        "reset_sweep": test_reset_sweep();
+        "registers": test_registers();
+        "host": test_host();
+        "drops": test_drops();
+        "tags": test_tags();
+        "stalls", "status", "rates", "apb": test_cases(parts[k]);
+        default: fail($sformatf("no test named %s", parts[k]));
+      endcase
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in %s", errors, test);
     $finish;
