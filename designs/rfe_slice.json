@@ -49,16 +49,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=framing +seed=2",
-      "+test=context +seed=3",
-      "+test=table +seed=4",
+      "+test=context+table +seed=3",
       "+test=backpressure +seed=5",
       "+test=mixed +seed=6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_sweep +seed=8",
-      "+test=registers +seed=9",
-      "+test=host +seed=10",
-      "+test=drops +seed=11",
-      "+test=tags +seed=12"
+      "+test=reset_sweep+registers +seed=8",
+      "+test=host+drops+tags +seed=10",
+      "+test=stalls +seed=13",
+      "+test=status +seed=14",
+      "+test=rates +seed=15",
+      "+test=apb +seed=16"
     ],
     "instance": "dut.u_slice0"
   },
