@@ -52,11 +52,12 @@ rfe_top-bumps:
 	BUMPS_ODB=$(RFE_TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=signoff/rfe_top.bumps.toml \
 	  openroad -no_init -exit flow/rfe_top/bumps.tcl
 
-# the project's own checks on the final databases
+# the project's own checks on the final databases. -k lets every check of a
+# step run after one of them fails
 .PHONY: signoff-own
 signoff-own:
 	@failed=0; for step in check-physical checks-scan checks-reset-placed; do \
-	  $(MAKE) --no-print-directory $$step CHECKS_STAGE=6_final || failed=$$((failed + 1)); \
+	  $(MAKE) -k --no-print-directory $$step CHECKS_STAGE=6_final || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
 # slice

@@ -3,7 +3,7 @@ CI_DIR = $(CURDIR)/build/ci
 CI_STEPS = $(CI_DIR)/steps
 CI_SLICE_WORK = $(CI_DIR)/rfe_slice
 CI_TOP_WORK = $(CI_DIR)/rfe_top
-CI_SLICE_PLACED = $(CI_SLICE_WORK)/results/asap7/rfe_slice/base/3_3_place_gp.odb
+CI_SLICE_PLACED = $(CI_SLICE_WORK)/results/asap7/rfe_slice/base/3_5_place_dp.odb
 CI_TOP_SYNTH = $(CI_TOP_WORK)/results/asap7/rfe_top/base/1_2_yosys.v
 CI_ONLY = --only lock,design,bench
 CI_SLICE_CORES ?= 10
@@ -21,19 +21,19 @@ define ci_step
 	fi
 endef
 
-# the project's own checks pass a miss that signoff/pending lists under the
-# step's key, and print it as open, as signoff does with its own rows
+# the project's own checks fail on any item that signoff/pending does not
+# list under the step's key, and on a row there that names no failed item
 define ci_own_step
 	@mkdir -p $(CI_STEPS)
 	@rm -f $(CI_STEPS)/$(1).pass $(CI_STEPS)/$(1).fail
 	@start=$$(date +%s); \
-	if ( $(3) ) > $(CI_STEPS)/$(1).log 2>&1; then \
-	  touch $(CI_STEPS)/$(1).pass; echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
-	elif grep -q '^$(2)[[:space:]]' signoff/pending 2>/dev/null; then \
-	  touch $(CI_STEPS)/$(1).pass; echo "ci: $(1) open, listed in signoff/pending as $(2)"; grep '^$(2)[[:space:]]' signoff/pending; \
-	  grep '^fail' $(CI_STEPS)/$(1).log; \
+	( $(3) ) > $(CI_STEPS)/$(1).log 2>&1; status=$$?; \
+	if tclsh flow/checks/waivers.tcl $(2) $$status $(CI_STEPS)/$(1).log > $(CI_STEPS)/$(1).waivers 2>&1; then \
+	  verdict=$$(test $$status -eq 0 && echo passed || echo open); \
+	  touch $(CI_STEPS)/$(1).pass; echo "ci: $(1) $$verdict in $$(( $$(date +%s) - start )) s"; cat $(CI_STEPS)/$(1).waivers; \
 	else \
 	  touch $(CI_STEPS)/$(1).fail; echo "ci: $(1) FAILED in $$(( $$(date +%s) - start )) s"; tail -n 40 $(CI_STEPS)/$(1).log; \
+	  cat $(CI_STEPS)/$(1).waivers; \
 	fi
 endef
 
@@ -70,7 +70,8 @@ ci-mutants-slice:
 ci-mutants-top:
 	$(call ci_step,mutants-top,signoff run signoff/rfe_top.toml -j 2 --only mutants --out $(CI_DIR)/mutants-top)
 
-# slice through global placement
+# slice through detailed placement, where the floorplan check can read the
+# legal cells' pin shapes for the grid
 # the flow makes some files as a side effect of others, so it runs one job at a time
 CI_SLICE_FLOW = rm -rf $(CI_SLICE_WORK) && $(MAKE) -j1 -f $(CI_MAKEFILE) --no-print-directory RFE_SLICE_WORK=$(CI_SLICE_WORK) RFE_SLICE_CORES=$(CI_SLICE_CORES) $(CI_SLICE_PLACED)
 
@@ -83,7 +84,7 @@ $(CI_SLICE_PLACED):
 ci-early-slice: ci-slice-place
 	$(call ci_step,early-slice,signoff run signoff/rfe_slice.toml --early $(CI_SLICE_PLACED))
 
-CI_SLICE_CHECK = CHECK_STAGE=global CHECK_LEVEL=rfe_slice CHECK_CONFIG=flow/rfe_slice/config.mk CHECK_ODB=$(CI_SLICE_PLACED) \
+CI_SLICE_CHECK = CHECK_STAGE=placed CHECK_LEVEL=rfe_slice CHECK_CONFIG=flow/rfe_slice/config.mk CHECK_ODB=$(CI_SLICE_PLACED) \
   openroad -no_init -exit flow/checks/floorplan.tcl
 
 ci-floorplan-slice: ci-slice-place

@@ -29,11 +29,25 @@ CHECK_LIBS_OF = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD = timeout 1800 openroad -no_init -exit -threads $(CHECK_THREADS)
 
-.PHONY: check-physical check-slvt-slice check-slvt-top check-spares-slice check-spares-top \
-  check-clock-slice check-clock-top check-flat check-layers-slice check-layers-top
+.PHONY: check-physical check-floorplan-slice check-floorplan-top check-channels check-slvt-slice check-slvt-top \
+  check-spares-slice check-spares-top check-clock-slice check-clock-top check-flat check-layers-slice check-layers-top
 
-check-physical: check-slvt-slice check-slvt-top check-spares-slice check-spares-top \
-  check-clock-slice check-clock-top check-flat check-layers-slice check-layers-top
+check-physical: check-floorplan-slice check-floorplan-top check-channels check-slvt-slice check-slvt-top \
+  check-spares-slice check-spares-top check-clock-slice check-clock-top check-flat check-layers-slice check-layers-top
+
+# floorplan, utilization, scan chains and layers of each level, and the
+# channels between the slices
+CHECK_FLOORPLAN = CHECK_STAGE=routed CHECK_LEVEL=$(1) CHECK_CONFIG=flow/$(1)/config.mk CHECK_ODB=$(2) \
+  $(CHECK_OPENROAD) flow/checks/floorplan.tcl
+
+check-floorplan-slice:
+	$(call CHECK_FLOORPLAN,rfe_slice,$(CHECK_SLICE_ODB))
+
+check-floorplan-top:
+	$(call CHECK_FLOORPLAN,rfe_top,$(CHECK_TOP_ODB))
+
+check-channels:
+	CHECK_ODB=$(CHECK_TOP_ODB) $(CHECK_OPENROAD) flow/checks/channels.tcl
 
 # threshold flavours
 check-slvt-slice:

@@ -1,29 +1,29 @@
 set level $::env(CHECK_LEVEL)
 set failures 0
 
-proc fail {message} {
-  puts "fail: $message"
+# each failure names its item, so that a pending row can list it alone
+proc fail {item message} {
+  puts "fail $item: $message"
   incr ::failures
 }
 
 # targets by level
-# utilization is judged on the slice alone. at the top the region figure is
-# reported, since the upright banks leave it far under the specification's
+# the top is held to the utilization of its own region, outside the slices
 set targets [dict create \
-  rfe_slice [dict create max_layer M5 utilization 48.0 chains 8 \
+  rfe_slice [dict create max_layer M5 utilization 48.0 figure level_pct chains 8 \
     edges {{^ing_ north} {. south}}] \
-  rfe_top [dict create max_layer M7 utilization {} chains 8 \
+  rfe_top [dict create max_layer M7 utilization 56.0 figure region_pct chains 8 \
     edges {{^ing[0-3]_ north} {^dma[0-3]_ south} {^(clk|rst_n)$ south} {. west}}]]
 
 # a placed database has yet to grow by 8 to 24% through the tree, repair and
 # hold buffers, so its band is the target divided by that growth. a routed one
-# must lie within 2 points of the target. after global placement the cells are
-# not legal yet, so only the rows show the keep-outs
+# must lie within 2 points of the target. the cells must be legal, since the
+# grid check reads their M1 pin shapes
 set stage placed
 if {[info exists ::env(CHECK_STAGE)]} {
   set stage $::env(CHECK_STAGE)
 }
-if {$stage ni {global placed routed}} {
+if {$stage ni {placed routed}} {
   error "floorplan check: unknown stage $stage"
 }
 if {![dict exists $targets $level]} {
@@ -53,7 +53,7 @@ set routing_levels {}
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   set layer [$tech findLayer [dict get $settings $name]]
   if {$layer eq "NULL"} {
-    fail "$name names no layer"
+    fail layers "$name names no layer"
     lappend routing_levels 0
   } else {
     lappend routing_levels [$layer getRoutingLevel]
@@ -63,29 +63,26 @@ set lowest [[$tech findLayer M2] getRoutingLevel]
 set highest [[$tech findLayer [dict get $target max_layer]] getRoutingLevel]
 lassign $routing_levels min_level max_level
 if {$min_level < $lowest || $max_level > $highest || $min_level > $max_level} {
-  fail "routing layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER] lie outside M2 to [dict get $target max_layer]"
+  fail layers "routing layers [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER] lie outside M2 to [dict get $target max_layer]"
 }
 
 # utilization
-set ::check_sourced 1
 source [file join [file dirname [info script]] utilization.tcl]
 set measured [measure_utilization $block]
 print_utilization $level $measured
 set goal [dict get $target utilization]
-if {$goal ne ""} {
-  if {$stage eq "routed"} {
-    set low [expr {$goal - 2.0}]
-    set high [expr {$goal + 2.0}]
-  } else {
-    set low [expr {$goal / 1.24}]
-    set high [expr {$goal / 1.08}]
-  }
-  set figure [dict get $measured level_pct]
-  if {$figure < $low || $figure > $high} {
-    fail [format "utilization %.2f%% outside the %s band of %.1f to %.1f%%" $figure $stage $low $high]
-  } else {
-    puts [format "utilization %.2f%% within the %s band of %.1f to %.1f%%" $figure $stage $low $high]
-  }
+if {$stage eq "routed"} {
+  set low [expr {$goal - 2.0}]
+  set high [expr {$goal + 2.0}]
+} else {
+  set low [expr {$goal / 1.24}]
+  set high [expr {$goal / 1.08}]
+}
+set figure [dict get $measured [dict get $target figure]]
+if {$figure < $low || $figure > $high} {
+  fail utilization [format "%.2f%% outside the %s band of %.1f to %.1f%%" $figure $stage $low $high]
+} else {
+  puts [format "utilization %.2f%% within the %s band of %.1f to %.1f%%" $figure $stage $low $high]
 }
 
 # macros
@@ -103,30 +100,30 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $macros]} {
-  fail "no macro found"
+  fail macros "no macro found"
 }
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   if {![$inst isPlaced]} {
-    fail "macro $name is not placed"
+    fail macro/$name/placed "macro $name is not placed"
     continue
   }
   if {[$inst getOrient] ni {R0 MX MY R180}} {
-    fail "macro $name stands in [$inst getOrient], turned off the gate direction"
+    fail macro/$name/orientation "macro $name stands in [$inst getOrient], turned off the gate direction"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fail "macro $name reaches outside the core"
+    fail macro/$name/core "macro $name reaches outside the core"
   }
   lassign [$inst getOrigin] x y
   if {$x % $grid || $y % $grid} {
-    fail "macro $name is off the manufacturing grid"
+    fail macro/$name/grid "macro $name is off the manufacturing grid"
   }
   foreach other $macros {
     set other_box [$other getBBox]
     if {$other ne $inst && [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] \
         && [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
-      fail "macro $name overlaps [$other getName]"
+      fail macro/$name/overlap "macro $name overlaps [$other getName]"
     }
   }
   set x0 [expr {[$box xMin] - $halo_x}]
@@ -136,21 +133,19 @@ foreach inst $macros {
   foreach row [$block getRows] {
     set row_box [$row getBBox]
     if {[$row_box xMax] > $x0 && [$row_box xMin] < $x1 && [$row_box yMax] > $y0 && [$row_box yMin] < $y1} {
-      fail "macro $name has row [$row getName] inside its keep-out"
+      fail macro/$name/rows "macro $name has row [$row getName] inside its keep-out"
       break
     }
   }
-  if {$stage ne "global"} {
-    set intruders 0
-    foreach cell $cells {
-      set cell_box [$cell getBBox]
-      if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
-        incr intruders
-      }
+  set intruders 0
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+      incr intruders
     }
-    if {$intruders} {
-      fail "macro $name has $intruders cells inside its keep-out"
-    }
+  }
+  if {$intruders} {
+    fail macro/$name/cells "macro $name has $intruders cells inside its keep-out"
   }
 }
 
@@ -162,7 +157,7 @@ foreach net [$block getNets] {
   }
 }
 if {![llength $supply_nets]} {
-  fail "no supply net"
+  fail supplies "no supply net"
 }
 set unconnected 0
 foreach inst $macros {
@@ -171,7 +166,7 @@ foreach inst $macros {
     if {$type in {POWER GROUND}} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne $type} {
-        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        fail supply/[$inst getName]/[[$iterm getMTerm] getName] "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
       }
     }
   }
@@ -188,11 +183,11 @@ foreach inst $cells {
   }
 }
 if {$unconnected} {
-  fail "$unconnected cell supply pins are not on a supply net"
+  fail supply/cells "$unconnected cell supply pins are not on a supply net"
 }
 foreach net $supply_nets {
   if {[catch {check_power_grid -net [$net getName]} message]} {
-    fail "grid of [$net getName]: $message"
+    fail grid/[$net getName] "grid of [$net getName]: $message"
   }
 }
 
@@ -205,7 +200,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set bpins [$bterm getBPins]
   if {![llength $bpins]} {
-    fail "port $name has no pin"
+    fail pin/$name "port $name has no pin"
     continue
   }
   set box [[lindex $bpins 0] getBBox]
@@ -223,7 +218,7 @@ foreach bterm [$block getBTerms] {
     lassign $rule pattern wanted
     if {[regexp $pattern $name]} {
       if {$edge ne $wanted} {
-        fail "port $name is on the [expr {$edge eq "" ? "inside" : $edge}] edge, not the $wanted"
+        fail pin/$name "port $name is on the [expr {$edge eq "" ? "inside" : $edge}] edge, not the $wanted"
       }
       break
     }
@@ -231,9 +226,9 @@ foreach bterm [$block getBTerms] {
   if {$level eq "rfe_top" && [regexp {^ing([0-3])_} $name -> index]} {
     set slice [$block findInst u_slice$index]
     if {$slice eq "NULL"} {
-      fail "no u_slice$index above which $name belongs"
+      fail pin/$name "no u_slice$index above which $name belongs"
     } elseif {[$box xMin] < [[$slice getBBox] xMin] || [$box xMax] > [[$slice getBBox] xMax]} {
-      fail "port $name is not above u_slice$index"
+      fail pin/$name "port $name is not above u_slice$index"
     }
   }
 }
@@ -293,7 +288,7 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   set in [$block findBTerm "scan_in\[$chain\]"]
   set out [$block findBTerm "scan_out\[$chain\]"]
   if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL" || [$out getNet] eq "NULL"} {
-    fail "chain $chain has no scan ports"
+    fail chain/$chain "chain $chain has no scan ports"
     continue
   }
   set net [$in getNet]
@@ -312,14 +307,14 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     }
   }
   if {$verdict ne "end" || !$flops} {
-    fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]: $verdict after $flops flops"
+    fail chain/$chain "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]: $verdict after $flops flops"
   } else {
     puts "chain $chain: $flops flops"
     incr chains
   }
 }
 if {[dict get $settings SCAN_CHAINS] ne [dict get $target chains]} {
-  fail "the flow sets SCAN_CHAINS to '[dict get $settings SCAN_CHAINS]', not [dict get $target chains]"
+  fail scan_chains "the flow sets SCAN_CHAINS to '[dict get $settings SCAN_CHAINS]', not [dict get $target chains]"
 }
 
 # slice chains at the top
@@ -330,7 +325,7 @@ if {$level eq "rfe_top"} {
       foreach pin [list "scan_in\[$bit\]" "scan_out\[$bit\]"] {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          fail "$slice/$pin is not connected"
+          fail slice_scan/$slice/$pin "$slice/$pin is not connected"
         }
       }
     }

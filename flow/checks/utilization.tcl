@@ -52,18 +52,3 @@ proc print_utilization {name level} {
       [dict get $level region_pct] [dict get $level region_um2] [llength [dict get $level partitions]]]
   }
 }
-
-if {[info exists ::env(CHECK_ODB)] && ![info exists ::check_sourced]} {
-  read_db $::env(CHECK_ODB)
-  set block [ord::get_db_block]
-  set level [measure_utilization $block]
-  print_utilization [$block getName] $level
-  if {[info exists ::env(CHECK_UTIL_MIN)] && [info exists ::env(CHECK_UTIL_MAX)]} {
-    set figure [expr {[llength [dict get $level partitions]] ? [dict get $level region_pct] : [dict get $level level_pct]}]
-    if {$figure < $::env(CHECK_UTIL_MIN) || $figure > $::env(CHECK_UTIL_MAX)} {
-      puts [format "UTILIZATION FAIL %.2f%% outside %s to %s%%" $figure $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
-      exit 1
-    }
-    puts [format "UTILIZATION PASS %.2f%% within %s to %s%%" $figure $::env(CHECK_UTIL_MIN) $::env(CHECK_UTIL_MAX)]
-  }
-}

@@ -62,6 +62,7 @@ export RFE_FREE_TEST_CONTROLS = 1
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(RFE_ROOT)/flow/common/hold_test_controls.tcl
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/post_detail_place.tcl
 export SCAN_CHAINS = 8
 # spares are placed at 3% of the placed cell area, since the tree, repair
 # and hold buffers grow the rest by about a quarter: 2.5% placed came to
