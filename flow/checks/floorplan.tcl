@@ -236,7 +236,8 @@ foreach bterm [$block getBTerms] {
 # scan chains
 # a chain runs from scan_in[i] through SI to QN of each scan flop until it
 # reaches scan_out[i]. between two stages it may pass buffers and inverters,
-# such as port buffers, hold buffers and the chain's end driver
+# such as port buffers, hold buffers and the chain's end driver, and at the
+# top the repeater strings that repair puts on hops across the die
 proc chain_loads {net pin} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -263,7 +264,7 @@ proc chain_next {net out_net depth} {
   if {$net eq $out_net} {
     return [list end {}]
   }
-  if {$depth >= 4} {
+  if {$depth >= 32} {
     return [list lost {}]
   }
   foreach iterm [chain_loads $net A] {
