@@ -19,9 +19,9 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
 | port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11, sign-off) |
 | clock skew across a slice boundary | 30 ps | 75 to 215 ps (t7, placement parasitics), listed |
-| utilization of `rfe_slice` | 48% | 48.7%: 17,799 um2 of cells and 7,022 um2 of SRAM in 50,948 um2 of core (s13, floorplan check on the routed slice) |
-| utilization of the top's own region | 56% | 17.7% (t6); the upright table banks set the strip's height, see doc/design_review.rst |
-| channels between slices | at most 12 um | 0 um, abutted |
+| utilization of `rfe_slice` | 48% | 48.7%: 17,799 um2 of cells and 7,022 um2 of SRAM in 50,948 um2 of core (s13, floorplan check run by hand on the routed slice); 44.1% in CI's slice at detailed placement, within its band of 38.7 to 44.4% |
+| utilization of the top's own region | 56% | 17.7% (t6), 20.3% at detailed placement on CI's slice views (commit 31cf9ec); the upright table banks set the strip's height, see doc/design_review.rst (listed) |
+| channels between slices | at most 12 um | 0 um, abutted (channel check on the top's floorplan, commit 31cf9ec) |
 | SLVT share of cells | at most 25% at each level | 13.4% in the routed slice (s13); 6.4% in the routed top (t26) |
 | static IR drop | 0.5% in the slice, 2.5% at the top | slice 0.20% with M5 straps at 2.7 um (s13, sign-off), 0.77% with 5.4 um (s11); top 0.50% on VDD and 0.64% on VSS with the M7 to M9 grid of commit d338214 (t29 on the s13 slice, sign-off), 2.98% and 2.75% with the earlier mesh (t26) |
 | routing layers | M1 to M5 in the slice, to M7 at the top | the routed slice uses M2 to M5 (s13), the routed top M2 to M7 (t26) |
@@ -60,4 +60,4 @@ make gds       # both levels to GDS, the top on the views of the routed slice
 make signoff   # gds, then signoff on both levels and the project's own checks
 ```
 
-The project's own checks cover what `signoff` does not measure: `make checks` (scan shift through every chain of both levels, and the four-state reset simulation), `make check-physical` (SLVT share, spare share and spread, clock insertion and skew, flat timing across the slices, and the B0 layer comparison), and `flow/checks/floorplan.tcl`, which CI runs on the placed slice. Each was seen to fail on a bad input.
+The project's own checks cover what `signoff` does not measure: `make checks` (scan shift through every chain of both levels, and the four-state reset simulation), and `make check-physical` (the floorplan check of each level, the channels between the slices, SLVT share, spare share and spread, clock insertion and skew, flat timing across the slices, and the B0 layer comparison). The floorplan check (flow/checks/floorplan.tcl) holds utilization, macro orientation and keep-outs, pin sides, supplies and grid, scan chains and routing layers to their targets; `make signoff` runs it on the final databases, and CI on the slice at detailed placement. A CI step of an own check fails on every failed item that signoff/pending does not list under the step's key (`rfe_slice_floorplan/ITEM`), and on a row there that names no failed item. Each check was seen to fail on a bad input.
