@@ -727,7 +727,7 @@ module rfe_top_tb;
 
 <<<<<<< ours
   // a command is posted, and CONN_CMD reads BUSY until the slice completes it
-  task automatic conn_wait(int s);
+  task automatic wait_conn_done(int s);
     bit [31:0] busy;
     for (int polls = 0; polls < 2000; polls++) begin
       reg_read(slice_reg(s, 'h20), busy);
@@ -755,7 +755,7 @@ module rfe_top_tb;
     reg_write(slice_reg(s, 'h1C), data);
     reg_write(slice_reg(s, 'h20), 32'd1);
 <<<<<<< ours
-    conn_wait(s);
+    wait_conn_done(s);
 =======
     wait_conn_done(s);
 >>>>>>> theirs
@@ -765,7 +765,7 @@ module rfe_top_tb;
     reg_write(slice_reg(s, 'h18), {22'h0, 2'(field), 8'(conn)});
     reg_write(slice_reg(s, 'h20), 32'd2);
 <<<<<<< ours
-    conn_wait(s);
+    wait_conn_done(s);
 =======
     wait_conn_done(s);
 >>>>>>> theirs
@@ -2641,11 +2641,11 @@ module rfe_top_tb;
 
     step("CONN_CMD 0 and 3 start no request");
     write_all('{slice_reg(2, 'h18), slice_reg(2, 'h1C), slice_reg(2, 'h20)}, '{32'h109, msn, 32'd1});
-    conn_wait(2);
+    wait_conn_done(2);
     write_all('{slice_reg(2, 'h1C), slice_reg(2, 'h20), slice_reg(2, 'h20)}, '{other, 32'd0, 32'd3});
     check_reads('{slice_reg(2, 'h1C)}, '{other}, "CONN_DATA after CONN_CMD 0 and 3");
     write_all('{slice_reg(2, 'h20)}, '{32'd2});
-    conn_wait(2);
+    wait_conn_done(2);
     check_reads('{slice_reg(2, 'h1C)}, '{msn}, "expected MSN of conn 9 after CONN_CMD 0 and 3");
     slice_values[19] = 32'h109;
 
