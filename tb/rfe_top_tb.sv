@@ -725,16 +725,6 @@ module rfe_top_tb;
     return 12'(32'h100 + 32'h40 * s + offset);
   endfunction
 
-<<<<<<< ours
-  // a command is posted, and CONN_CMD reads BUSY until the slice completes it
-  task automatic wait_conn_done(int s);
-    bit [31:0] busy;
-    for (int polls = 0; polls < 2000; polls++) begin
-      reg_read(slice_reg(s, 'h20), busy);
-      if (!busy[0]) return;
-    end
-    fail($sformatf("CONN_CMD of slice %0d still busy after 2000 reads", s));
-=======
   // the APB write of CONN_CMD may end before the slice has done the
   // request, so its busy bit is polled before the result is relied on
   localparam int CONN_BUSY_POLLS = 200;
@@ -747,28 +737,19 @@ module rfe_top_tb;
       polls++;
     end while (value[0] && polls < CONN_BUSY_POLLS);
     if (value[0]) fail($sformatf("slice %0d CONN_CMD still busy after %0d reads", s, polls));
->>>>>>> theirs
   endtask
 
   task automatic conn_write(int s, int conn, int field, bit [31:0] data);
     reg_write(slice_reg(s, 'h18), {22'h0, 2'(field), 8'(conn)});
     reg_write(slice_reg(s, 'h1C), data);
     reg_write(slice_reg(s, 'h20), 32'd1);
-<<<<<<< ours
     wait_conn_done(s);
-=======
-    wait_conn_done(s);
->>>>>>> theirs
   endtask
 
   task automatic conn_read(int s, int conn, int field, output bit [31:0] data);
     reg_write(slice_reg(s, 'h18), {22'h0, 2'(field), 8'(conn)});
     reg_write(slice_reg(s, 'h20), 32'd2);
-<<<<<<< ours
     wait_conn_done(s);
-=======
-    wait_conn_done(s);
->>>>>>> theirs
     reg_read(slice_reg(s, 'h1C), data);
   endtask
 
