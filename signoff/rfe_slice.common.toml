@@ -68,13 +68,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops at the floorplan and stitched after global placement"
-
-# mutants
-# Yosys writes the variable-offset part-selects of this module's lane packing
-# as selects with a negative base, which Verilator reads wrongly, so the
-# mutated design fails framing, context, workload, mixed and resets with no
-# mutant on. Gates made from the same reading, and Icarus on the written
-# text, agree with the source.
-[[mutants.keep]]
-module = "rfe_crc32c"
-reason = "its written Verilog is not simulated correctly by Verilator, so it runs from its source"

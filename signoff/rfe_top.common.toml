@@ -150,17 +150,8 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode hands each reset straight past its synchronizer to the registers, so that the tester controls it during scan"
 
-# coverage and mutants
+# coverage
 [[coverage.exclude]]
 module = "rfe_table_update"
 text = ["default: begin"]
 reason = "the state register is loaded only with its four named codes, so no input reaches the default arm"
-
-# Yosys writes the variable-offset part-selects of this module's lane packing
-# as selects with a negative base, which Verilator reads wrongly, so the
-# mutated design fails framing, context, workload, mixed and resets with no
-# mutant on. Gates made from the same reading, and Icarus on the written
-# text, agree with the source.
-[[mutants.keep]]
-module = "rfe_crc32c"
-reason = "its written Verilog is not simulated correctly by Verilator, so it runs from its source"
