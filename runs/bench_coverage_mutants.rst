@@ -265,3 +265,33 @@ a notification gate's test pin; the slice's five survivors lie in
 still kept out of the mutants: a trial with its written Verilog passed every
 unit and bench run as its source does, which suggests the keep entry is no
 longer needed, but no mutants run has confirmed it.
+
+Keep entry removed
+------------------
+
+Signoff's mutants run with the keep entry removed (commit 2d5f414) confirmed
+the trial: every run passes with no mutant on, on the Verilog that Yosys
+writes for ``rfe_crc32c``, whose selects now all have a base of the form
+``$signed({1'h0, lane, 3'h0})``. The module is mutated like the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - drawn in ``rfe_crc32c``
+     - caught there
+     - time
+   * - ``rfe_slice``
+     - 27 of 30
+     - 17 of 20
+     - 13
+     - 9
+     - 3,567 s
+   * - ``rfe_top``
+     - 26 of 30
+     - 18 of 20
+     - 7
+     - 6
+     - 4,308 s

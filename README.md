@@ -30,6 +30,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
 | `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload (s11 sign-off); separate 64-byte writes drain at only 0.35 to 0.40 (listed) |
 | coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b) |
+| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18, every module mutated, `rfe_crc32c` included (2d5f414) |
 | cells, slice and top | about 26,000 and 15,000 planned | 94,121 logic cells in the slice (s13) and 69,034 at the top (t11), over the planned sizes (listed) |
 | B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); the slice's applied to the routed s11, whose detailed route did not finish; no B0 layout or layer comparison yet |
 
