@@ -211,6 +211,10 @@ module rfe_fpdu_align (
   logic [14:0]  start_pos;
   logic         have_start;
   logic [14:0]  last_start_pos;
+  logic [14:0]  from_pos;
+  logic [14:0]  from_base;
+  logic [14:0]  from_start;
+  logic [5:0]   near_start;
   logic         b_end_valid;
   logic [14:0]  b_end_pos;
   logic [14:0]  b_seg_base;
@@ -282,6 +286,14 @@ module rfe_fpdu_align (
   assign in_below = fill_end[5] ? 32'hffff_ffff : ~(32'hffff_ffff << fill_end[4:0]);
   assign start_pos = pass_base + {10'd0, in_head_pass.start_lane};
 
+  // Distance from the segment's previous start, taken from the registers before
+  // the input mux so that only the lane is added late. A repeat pass starts from
+  // its beat's base, which lies up to 31 bytes before a start of the same beat.
+  assign from_pos = b_pos - last_start_pos;
+  assign from_base = last_base - last_start_pos;
+  assign from_start = in_head_pass.repeat_pass ? from_base : from_pos;
+  assign near_start = {1'b0, from_start[4:0]} + {1'b0, in_head_pass.start_lane};
+
   rfe_clock_gate u_b_gate (
     .clk       (clk),
     .enable    (b_load),
@@ -303,7 +315,7 @@ module rfe_fpdu_align (
     b_drop <= in_head_pass.drop;
     b_start_valid <= in_head_pass.start_valid;
     b_start_pos <= start_pos;
-    b_short <= in_head_pass.start_valid && !in_head_pass.first && have_start && (15'(start_pos - last_start_pos) < 15'd20);
+    b_short <= in_head_pass.start_valid && !in_head_pass.first && have_start && (((from_start[14:5] == 10'd0) && (near_start < 6'd20)) || ((from_start[14:5] == 10'h3ff) && (near_start < 6'd52)));
     if (in_head_pass.first || in_head_pass.start_valid) begin
       have_start <= in_head_pass.start_valid;
       last_start_pos <= start_pos;
@@ -532,6 +544,7 @@ module rfe_fpdu_align (
   logic        d_emit;
   logic        hdr_free;
   logic [9:0]  cut_count;
+  logic        cut_pending;
   logic [7:0]  cut_conn;
   logic [3:0]  cut_entry;
   logic [14:0] cut_pos;
@@ -604,17 +617,20 @@ module rfe_fpdu_align (
   assign window_busy = (peek_needs[0] && !d_take) || peek_needs[1];
 
   // cut headers leave once every older mark has, and ahead of their segment's end
-  assign cut_go = (cut_count != 10'd0) && (!peek_valid[0] || peek[0].after_cut);
+  assign cut_go = ((cut_count != 10'd0) || cut_pending) && (!peek_valid[0] || peek[0].after_cut);
   assign cut_emit = cut_go && hdr_free;
   assign d_pop = d_take && !cut_go;
   assign d_emit = d_pop || cut_emit;
 
+  // a cut is counted a cycle after its pass, so the late c_go drives no adder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cut_pending <= 1'b0;
       cut_count <= '0;
       cut_hold <= 1'b0;
     end else begin
-      cut_count <= cut_count + {9'd0, cut_push} - {9'd0, cut_emit};
+      cut_pending <= cut_push;
+      cut_count <= cut_count + {9'd0, cut_pending} - {9'd0, cut_emit};
       if (c_go && push_end && mark_end.after_cut) begin
         cut_hold <= 1'b1;
       end else if (d_pop && peek[0].after_cut) begin

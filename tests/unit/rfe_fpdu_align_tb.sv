@@ -204,7 +204,7 @@ module rfe_fpdu_align_tb;
       data.push_back(8'($urandom()));
     end
 
-    // headers behind the first FPDU under 20 bytes may leave cut
+    // headers behind the first FPDU under 20 bytes leave cut
     short_from = starts.size();
     for (int k = 0; k + 1 < starts.size(); k++) begin
       if (starts[k + 1] - starts[k] < 20) begin
@@ -431,6 +431,8 @@ module rfe_fpdu_align_tb;
                          hdr_cont, h.cont, hdr_conn, h.conn, hdr_entry, h.entry));
         end else if (!cut && ((hdr_first != h.first) || (hdr_pos != h.pos))) begin
           fail($sformatf("%s: first %0d/%0d pos %0d/%0d", h.what, hdr_first, h.first, hdr_pos, h.pos));
+        end else if (h.may_cut && !cut) begin
+          fail($sformatf("%s: a start behind an FPDU under 20 bytes left uncut", h.what));
         end else if (cut && hdr_first) begin
           fail($sformatf("%s: a cut header marked first", h.what));
         end else if (h.seg && ((hdr_open != h.open) || (hdr_drop != h.drop) || hdr_abort)) begin
