@@ -709,3 +709,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `slice route 11 <rfe_slice_route_11.rst>`_
+   * - p27
+     - ``rfe_slice``
+     - placement only, on the RTL with the parser, align, configuration and ring size fixes and eight cache entries, before the notification and run builder fixes; a probe of area and timing
+     - +1.8 placed (ideal clocks, placement parasitics)
+     - 0 placed
+     - not read
+     - not routed
+     - not run
+     - 22,673 um2 at placement, 45% (44% in run s24)
+     - `slice placement 27 <rfe_slice_place_27.rst>`_
