@@ -4,9 +4,9 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 ![The top of run t26 after routing: four slices under the power mesh along the north edge, the table banks upright in the south strip](runs/rfe_top_route_3.png)
 
-The design is not signed off. RTL freeze is declared at commit 404b89f: every later change to rtl/ must name, in its commit, the report, review finding or failing test that calls for it. All twelve bench runs pass on the frozen RTL at the top, on A0 and on B0, and coverage passes at both levels.
+The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb each hold cases of functional faults found at the top ports. The RTL now fixes the QN check of untagged opcodes, invalidation at the last FPDU of a Send with Invalidate, FPDUs shorter than a DDP header, the smallest ring (RING_SIZE 9), a posted `CONN_CMD` that no longer holds APB, `presetn` during a command, and the cost of a cache miss (eight entries). The notification path and the run builder of `rfe_place` are not yet fixed, so stalls, status and rates fail on five faults (an event that waits for a later message's runs, two waiting events per slice, an empty spilled piece, unjoined runs of a long RDMA Write, and the CRC verdict queue), and signoff/pending lists each with its figures.
 
-Both levels have been built from the frozen RTL with the later fixes, each named in its commit. The slice of run s13 (commit 9fb2562) is routed to GDS and was signed off in parallel parts (runs/rfe_slice_route_5.rst): it passes DRC, LVS, equivalence, the match of its netlist to the RTL, the bench on its final netlist, structure, crossings, hold at every corner, clocks, the constraints checks, the grid, placement, routing and its share of IR drop (0.20%), and the project's scan shift and clock checks; it misses setup by 92 ps, signal slew on 301 to 480 pins, and its spare share (1.95%), each listed in signoff/pending. Half of its setup misses lay between a gated and a free register, whose clock trees shared no buffer, so the 5% derate fell on each whole insertion. Run s14 (RTL of commit e80927c) feeds the free registers' leaves from the gate tree, registers the CRC tracker's drop decision and places 3% of spares; it was taken to global routing, where it reads worse than s13 before hold repair, and was not routed (runs/rfe_slice_route_6.rst). Runs s15 to s18 balance the slice's clock leaves with delay buffers (24 ps of spread at SS instead of 95), merge every register leaf into the gate tree, give each split clock gate's enable a buffer tree and route by resistance; s17 reads +25.1 ps after the tree, and its tree routed by resistance in a session of its own read -54.0 ps and -2.27 ps after setup repair, but the flow's own global route stage read -346 to -729 ps on the same kind of database, because it routed before the constraints of the built tree were read and the clocks propagated (runs/rfe_slice_route_7.rst). With that done first, run s20b's global routes read -82.7 ps and +25.1 ps after setup repair, and it was routed with no violation; but the design rule repair was left out, since it stopped the router on GRT-0183 in run s20, so a CRC scan flop drove 67 fF with 879 ps of slew and the routed slice read -440 ps before its hold and slew round (runs/rfe_slice_route_8.rst). That round, run again from disk, finished with 3,459 routing violations and -689.4 ps at SS, because its buffers at the drivers cannot mend routes in the CRC channel that detour to seven times their estimated capacitance; s13 stays the best routed slice (runs/rfe_slice_route_9.rst). Run s22 placed the slice at a density of 0.46, which lengthened its global routes by a fifth (-844 ps before repair), and showed that the design rule repair stops on GRT-0183 after any route made by resistance; run s23 routes s17's tree on plain layers, where the repair runs, and read -41.8 ps after setup repair at global route but -378.7 ps once routed in detail and extracted, on CRC nets routed far longer than their global routes and on 117 ps of launch-to-capture clock skew on the worst path (runs/rfe_slice_route_10.rst). The top of run t29 was built on s13's final views with the bank fences ended before the tree and the same leaf merge; it was routed with no violation after 44 passes, without repair after global routing or the hold round, and its sign-off has been run in parts: it passes DRC, routing, the grid, power, its share of IR drop (0.50% on VDD, 0.64% on VSS), the bench on its netlist, equivalence, crossings and structure, and misses setup (-325.7 ps), hold (-107.0 ps), slew, port skew, clock slew and the LVS well check, which knows the slice's LVT taps only when the top places the same master: a copy of t29 with its taps swapped to it passes every LVS item (run t29w), and the top's flow now places it (runs/rfe_top_route_4.rst, runs/rfe_top_route_7.rst). Scan shift passes through every chain of t29 and s13, and flat timing across them misses as the top does. Run t30 balances the top's registers too (hold after the tree -36.8 ps against -108.0 ps) and shows why the slices' clocks drift from the top's: their trunks start on the clock port's net, whose load grew after the taps were aimed (runs/rfe_top_route_5.rst). Runs t31 and t33 put one buffer at the top's clock pin and trim each tap with delay buffers, which brings the slice pins within 6 ps of their wanted time with placement parasitics; t33's global routes read -377.6 ps before repair, and it was stopped there (runs/rfe_top_route_6.rst). No B0 layout exists yet: the slice's B0 change passes its cell and connection checks on the routed s13, but its detailed route routes the whole slice again; alone on the machine with 14 threads it went past 47 GB and was killed at 30% of its first pass (runs/b0_trial.rst).
+No layout of this RTL exists yet beyond a placement probe (run p27, +1.8 ps and 45% at placement). The layouts in runs/ were built from the RTL of commit e80927c and are kept as records. The best routed slice is s24: it ends detailed routing with no violation (its signoff DRC was not read) and passes LVS, equivalence, structure, crossings and the bench on its netlist, and misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst). The best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst). A new layout of both levels, its sign-off and B0 follow from this RTL.
 
 ## Targets
 
@@ -28,9 +28,9 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
 | spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed), 2.67% after the tree with 3% placed (s14); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
-| `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload (s11 sign-off); separate 64-byte writes drain at only 0.35 to 0.40 (listed) |
+| `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload; separate 64-byte RDMA Writes take only 0.17 to 0.28 beats per cycle and a long Write in 240-byte FPDUs 0.978 (bench run rates on this RTL, listed) |
 | coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b) |
-| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18, every module mutated, `rfe_crc32c` included (2d5f414) |
+| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18, every module mutated, `rfe_crc32c` included, on the RTL of 2d5f414; not judged on the current RTL, since its runs stalls, status and rates fail (listed) |
 | cells, slice and top | about 26,000 and 15,000 planned | 94,121 logic cells in the slice (s13) and 69,034 at the top (t11), over the planned sizes (listed) |
 | B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); the slice's applied to the routed s11, whose detailed route did not finish; no B0 layout or layer comparison yet |
 
