@@ -325,7 +325,7 @@ grid, bench (15 of 15), exceptions, constrained and sdc, and failed
 clocks (port registers up to 59.0 ps from their mean at SS against
 47.05 ps, one spare flop's clock pin at 117.9 ps of slew at TT against
 60 ps), size (94,200 cells), slew (440 to 561 pins) and setup (-150.8 ps).
-The session ended before its DRC, IR drop, power, gate-level and goal
+The run was stopped before its DRC, IR drop, power, gate-level and goal
 items reported, and the machine's build folder was not kept, so they
 were not read.
 

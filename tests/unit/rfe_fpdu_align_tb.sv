@@ -500,7 +500,7 @@ module rfe_fpdu_align_tb;
     return mask;
   endfunction
 
-  int issue_sizes [5] = '{48, 80, 88, 3216, 3224};
+  int short_segment_sizes [5] = '{48, 80, 88, 3216, 3224};
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -523,7 +523,7 @@ module rfe_fpdu_align_tb;
     for (int n = 0; n < segment_count; n++) begin
       if (mode == 0) begin
         case (n % 4)
-          0: make_segment(issue_sizes[(n / 4) % 5], 0, 1'b0, 1'b0);
+          0: make_segment(short_segment_sizes[(n / 4) % 5], 0, 1'b0, 1'b0);
           1: make_segment($urandom_range(48, 400), 1, $urandom_range(1), $urandom_range(1));
           2: make_segment($urandom_range(48, 4000), 2, $urandom_range(1), $urandom_range(1));
           default: make_segment($urandom_range(20, 600), 3, $urandom_range(1), $urandom_range(1));
