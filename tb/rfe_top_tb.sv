@@ -3707,6 +3707,15 @@ module rfe_top_tb;
     end
   endtask
 
+  // the test that holds the bench, cleared by its process when done
+  typedef enum {
+    RUN_NONE, RUN_WORKLOAD, RUN_FRAMING, RUN_CONTEXT, RUN_TABLE, RUN_BACKPRESSURE, RUN_MIXED,
+    RUN_RESETS, RUN_RESET_SWEEP, RUN_REGISTERS, RUN_HOST, RUN_DROPS, RUN_TAGS, RUN_CASES
+  } test_process_t;
+
+  test_process_t running = RUN_NONE;
+  string case_group;
+
   // +test=NAME runs one test, and +test=NAME+NAME several in turn, each from
   // its own power-on. The k-th test of a run draws from seed + k, so that
   // it sees the stimulus it sees in a run of its own.
@@ -3728,25 +3737,110 @@ module rfe_top_tb;
         @(negedge clk);
       end
       case (parts[k])
-        "workload": test_workload();
-        "framing": test_framing();
-        "context": test_context();
-        "table": test_table();
-        "backpressure": test_backpressure();
-        "mixed": test_mixed();
-        "resets": test_resets();
-        "reset_sweep": test_reset_sweep();
-        "registers": test_registers();
-        "host": test_host();
-        "drops": test_drops();
-        "tags": test_tags();
-        "stalls", "status", "rates", "apb": test_cases(parts[k]);
+        "workload": running = RUN_WORKLOAD;
+        "framing": running = RUN_FRAMING;
+        "context": running = RUN_CONTEXT;
+        "table": running = RUN_TABLE;
+        "backpressure": running = RUN_BACKPRESSURE;
+        "mixed": running = RUN_MIXED;
+        "resets": running = RUN_RESETS;
+        "reset_sweep": running = RUN_RESET_SWEEP;
+        "registers": running = RUN_REGISTERS;
+        "host": running = RUN_HOST;
+        "drops": running = RUN_DROPS;
+        "tags": running = RUN_TAGS;
+        "stalls", "status", "rates", "apb": begin
+          case_group = parts[k];
+          running = RUN_CASES;
+        end
         default: fail($sformatf("no test named %s", parts[k]));
       endcase
+      wait (running == RUN_NONE);
     end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in %s", errors, test);
     $finish;
+  end
+
+  // Every test runs in a process of its own. Tasks are inlined into their
+  // caller when verilated, and a single process calling every test becomes
+  // one C++ function too large to compile.
+  initial forever begin
+    wait (running == RUN_WORKLOAD);
+    test_workload();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_FRAMING);
+    test_framing();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_CONTEXT);
+    test_context();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_TABLE);
+    test_table();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_BACKPRESSURE);
+    test_backpressure();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_MIXED);
+    test_mixed();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_RESETS);
+    test_resets();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_RESET_SWEEP);
+    test_reset_sweep();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_REGISTERS);
+    test_registers();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_HOST);
+    test_host();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_DROPS);
+    test_drops();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_TAGS);
+    test_tags();
+    running = RUN_NONE;
+  end
+
+  initial forever begin
+    wait (running == RUN_CASES);
+    test_cases(case_group);
+    running = RUN_NONE;
   end
 
 endmodule
