@@ -302,8 +302,9 @@ Send, and such an FPDU that names the invalidated STag fails with code 1.
 Notification and event format
 -----------------------------
 
-``evt_data`` and ``ntf_data`` share one format. The slice leaves ``slice`` and
-``ring_offset`` at 0 and the top fills them.
+``evt_data`` and ``ntf_data`` share one format. The slice leaves ``slice`` at
+0 and puts the event's run count in bits 110:103 of the ``ring_offset`` field,
+with bits 118:111 at 0. The top fills both fields in the notification.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +359,21 @@ A joined run retires every lookup answer of the FPDUs that it holds, as
 ``plc_lookups`` says, and the top counts an authorization as finished when the
 run that retires it has its last B response (kind 0) or is accepted (kind 2),
 in run order for each slice. An event is presented no earlier than the cycle
-in which the first beat of its last run is accepted. Each event of kind 2 or 3
+in which the first beat of its last run is accepted.
+
+The runs of a slice, drops included, are numbered from 1 after ``rst_n``. An
+event's run count is the number, modulo 256, of the last run that the slice
+presented before the event, which is the event's own last run when it has one.
+The top notifies the event once that many runs of the slice have completed (a
+run completes with its last B response, or when a drop is accepted), so an
+event never waits for a run of a later message. A response other than OKAY
+counts toward the first event of the slice whose run count reaches the failed
+run, whether that event is presented before or after the run completes. The
+top keeps such errors for the last 16 runs of a slice, so the slice presents
+at most 13 runs beyond the count of its oldest event that the top has not
+taken. The top holds up to 8 events of each slice until their runs complete.
+
+Each event of kind 2 or 3
 whose ``length`` is not 0 reports exactly one ring run, in order, and the top
 takes that run's ring offset for it. An event of kind 2 or 3 with ``length`` 0
 (a zero-length Send, for example) has no ring run, and its ``ring_offset`` is 0.

@@ -124,12 +124,14 @@ Stages, in the order a beat passes them:
 7. ``rfe_staging`` is a ring of 512 rows of 32 bytes (16 KB) in four
    256x128 SRAMs. Even rows lie in bank 0 and odd rows in bank 1, each bank two
    SRAMs for the low and high 16 bytes. Rows are written in order, at most one
-   each cycle, and a write and a read in the same cycle to the same bank give
-   the write priority and delay the read one cycle.
+   each cycle. A read that meets a write in its bank goes first and the write
+   is held one cycle in a one-row write buffer, so that a drain reading a row a
+   cycle keeps pace with ingress writing one. A read of the row being written,
+   or of the held row, waits one cycle.
 8. ``rfe_place`` reads each FPDU's payload bytes back once its CRC has passed
    and its lookup has answered, packs them from lane 0 and drives ``plc_*``.
-   Consecutive FPDUs that continue one tagged placement (same STag, next TO)
-   and have both passed are joined into one run of at most 4,096 bytes.
+   Consecutive FPDUs that continue one tagged placement (same STag, next host
+   address) are joined into one run, as given under Host write beats.
 
 Release and spill
 -----------------
@@ -158,9 +160,21 @@ Because a spilled header is not parsed, the connection's
 expected MSN becomes unknown, and the next parsed untagged FPDU of queue 0 sets
 it again without a check.
 
+A segment that holds nothing of a spilled FPDU but marker bytes gives an empty
+middle piece. Its kind 3 notification has length 0, and like every zero-length
+entry it has no ring run. The later pieces and the connection go on as usual.
+
 Lookup results wait in a 16-entry queue. When the queue is full the next
 header stalls ingress; every queued result belongs to an FPDU that is already
 in staging, so the queue always drains.
+
+CRC verdicts wait in a 22-entry queue, which has no back-pressure. A verdict
+belongs either to an FPDU end in the 16-entry end queue or to one still in the
+six pass registers ahead of that queue: the tracker's pass register, the output
+and skid registers of ``rfe_marker_strip``, and the two-entry input queue and
+stage c of ``rfe_fpdu_align``. Each of them carries at most one FPDU end, and a
+full end queue stops them, so no more than 22 verdicts ever wait. A register
+added to that path needs one more entry.
 
 Rings and notifications
 -----------------------
@@ -526,10 +540,24 @@ Host write beats
 
 Each slice drains through its own write port, one 32-byte W beat per cycle. A
 run of ``n`` bytes to host address ``A`` needs ``ceil(((A mod 32) + n) / 32)``
-W beats. Placements that continue one tagged run (same STag, next TO) are
-joined, so a long RDMA Write cut into many FPDUs pays the alignment beat once
-per run of up to 4,096 bytes. Separate short tagged messages pay it on each
-message.
+W beats. Placements that continue one tagged run (same STag, next host
+address) are joined into runs of up to 4,096 bytes and 31 FPDUs (the range of
+``plc_lookups``), so a long RDMA Write cut into many FPDUs pays the alignment
+beat once per run. Separate short tagged messages pay it on each message.
+
+A run ends at the FPDU with L = 1, at a limit, or when the end of its segment
+is the next item to be released. FPDUs are released one at a time as their
+CRCs pass, so a run that has not ended waits for the next FPDU of its Write,
+but only while that FPDU is known to come: its descriptor is the next one to be
+released and continues the run, or no descriptor has arrived after the one
+that joined last. The wait thus ends with the next FPDU's verdict and lookup
+answer, or when the end of the segment reaches placement, and none of these
+waits on the run. A held run fills at most 5 KB of the ring, and with the rest
+of its segment at most 13 KB of the 16 KB, so the rows that the next FPDU needs
+are always free.
+The extents of a run are kept as groups of equal extents at a fixed stride
+(four entries), and a new group is started only while two entries are free,
+so the last group of a held run always has room to leave with it.
 
 .. list-table::
    :header-rows: 1
@@ -582,10 +610,15 @@ most four notifications every seven cycles, because its finished
 notifications wait in four entries and each entry's hand-over to the output
 at the west end takes seven cycles, with a register at each end of the
 strip. The full rate therefore needs notifications from at least two slices.
-Run completions and run starts reach the notification path through a
-register. A write error counts toward the oldest waiting event whose runs
-are not all complete, or else toward the next event to arrive, so a write
-port never waits on the notification path.
+Run completions reach the notification path through a register. Each event
+carries the count of runs that its slice had issued up to the event's own last
+run, and waits until that many runs have completed. Up to 8 events of a slice
+wait, as many as the runs that its write port lets wait for B responses, so
+one slice keeps 0.5 notifications per cycle on 64-byte Sends while each B
+response arrives within 11 cycles of its ``wlast``. A write error counts
+toward the first event whose count reaches the failed run, also when that
+event arrives after the run has completed, so a write port never waits on the
+notification path.
 
 A write error sets status 6 only in a notification whose status is 0, and
 leaves any other status as it is.

@@ -7,7 +7,6 @@ module rfe_notify (
   output logic [3:0]        evt_ready,
   input  logic [3:0][127:0] evt_data,
 
-  input  logic [3:0]        run_accept,
   input  logic [3:0]        run_done,
   input  logic [3:0][1:0]   run_done_kind,
   input  logic [3:0]        run_done_error,
@@ -38,53 +37,59 @@ module rfe_notify (
   } word_t;
 
   // Each slice's finished words wait in a four-entry buffer that the west
-  // end reads. Run starts and completions are registered on arrival and
-  // counted here against each queued event's stamp, and the write errors of
+  // end reads. Run completions are registered on arrival and counted here
+  // against the run count that each event carries, and the write errors of
   // the runs are gathered per event, so the write port never waits on this
   // unit. Every signal crosses the strip from a flop and meets at most a
   // gate or an increment at the far end, and each end decides only from
   // registers of its own, so a slice gives at most four words every seven
   // cycles.
   localparam int OUT_DEPTH = 4;
+  localparam int EVENT_DEPTH = 8;
+  localparam int EARLY_DEPTH = 16;
 
   word_t [3:0][OUT_DEPTH-1:0] out_word;
   logic [3:0][2:0]            out_wr;
   logic [3:0][2:0]            out_rd;
 
   for (genvar s = 0; s < 4; s++) begin : g_slice
-    event_t [1:0] queue;
-    logic [1:0][7:0] stamp;
-    logic [1:0]   ring;
-    logic [1:0][9:0] ring_units;
-    logic         wr_ptr;
-    logic         rd_ptr;
-    logic         data_wr_ptr;
-    logic         data_rd_ptr;
+    event_t [EVENT_DEPTH-1:0]      queue;
+    logic [EVENT_DEPTH-1:0][7:0]   need;
+    logic [EVENT_DEPTH-1:0]        ring;
+    logic [EVENT_DEPTH-1:0][9:0]   ring_units;
+    logic [EVENT_DEPTH-1:0]        held;
+    logic [EVENT_DEPTH-1:0]        due;
+    logic [EVENT_DEPTH-1:0]        entry_error;
+    logic [EVENT_DEPTH-1:0]        open;
+    logic [EVENT_DEPTH-1:0]        owner;
+    logic [EARLY_DEPTH-1:0]        early;
+    logic [EARLY_DEPTH-1:0]        early_mask;
+    logic         early_old;
+    logic [2:0]   wr_ptr;
+    logic [2:0]   rd_ptr;
+    logic [2:0]   data_wr_ptr;
+    logic [2:0]   data_rd_ptr;
     logic         data_pop;
     logic [2:0]   data_out_wr;
     logic [2:0]   claimed;
     logic         word_error;
     logic [15:0]  word_offset;
-    logic [1:0]   queue_count;
+    logic [3:0]   queue_count;
     logic         push;
     logic         pop;
-    logic [7:0]   accepted;
     logic [7:0]   completed;
+    logic [7:0]   completed_next;
     logic         run_now;
     logic         run_error;
-    logic         accept_now;
-    logic         stamp_now;
-    logic         stamp_slot;
-    logic [7:0]   stamp_next;
-    logic         caught_up;
-    logic         caught_up_but_one;
-    logic [1:0]   due;
-    logic [1:0]   entry_error;
-    logic         rest_error;
-    logic [1:0]   held;
-    logic [1:0]   open;
-    logic [1:0]   error_to;
-    logic         error_to_rest;
+    logic         fresh;
+    logic [2:0]   fresh_slot;
+    logic [7:0]   fresh_need;
+    logic [7:0]   fresh_ahead;
+    logic [7:0]   fresh_behind;
+    logic         fresh_open;
+    logic         fresh_error;
+    logic         unowned;
+    logic [3:0]   early_slot;
     logic         eligible;
     logic [2:0]   rd_seen;
     logic         out_full;
@@ -97,126 +102,152 @@ module rfe_notify (
     word_t        word;
 
     assign push = evt_valid[s] & evt_ready[s];
-    assign eligible = (queue_count != 2'd0) & due[rd_ptr];
+    assign eligible = held[rd_ptr] & due[rd_ptr];
     assign pop = eligible & !out_full;
 
+    // judging a new event
+    // An event is written at its push and judged in the next cycle, from
+    // its registered run count against the completions counted so far. Its
+    // runs can have completed before it arrived, because the slice holds
+    // events back while this queue is full.
+    assign fresh_ahead = fresh_need - completed_next;
+    assign fresh_behind = completed - fresh_need;
+    assign fresh_open = !fresh_ahead[7];
+
     // owner of a run's write error
-    // runs finish in order, so a finished run belongs to the oldest queued
-    // event whose stamp it has not passed, or else to the next event pushed
+    // runs complete in order, and the events that are due are the oldest
+    // ones, so a completing run belongs to the oldest event still open
     always_comb begin
-      held = '0;
-      held[rd_ptr] = queue_count != 2'd0;
-      held[!rd_ptr] = queue_count == 2'd2;
-      open = held & ~due;
-      error_to = '0;
-      error_to[rd_ptr] = run_now & open[rd_ptr];
-      error_to[!rd_ptr] = run_now & !open[rd_ptr] & open[!rd_ptr];
-      error_to_rest = run_now & (open == 2'b00);
+      for (int e = 0; e < EVENT_DEPTH; e++) begin
+        if (fresh && fresh_slot == 3'(e)) begin
+          open[e] = fresh_open;
+        end else begin
+          open[e] = held[e] & !due[e];
+        end
+      end
+      for (int e = 0; e < EVENT_DEPTH; e++) begin
+        owner[e] = open[e] & ((rd_ptr == 3'(e)) | !open[(e + EVENT_DEPTH - 1) % EVENT_DEPTH]);
+      end
+      unowned = run_now & (open == '0);
     end
 
-    // event stamps and ring lengths
-    // An event counts the runs accepted up to its own cycle. run_accept is
-    // registered on arrival, so the stamp is written one cycle after the
-    // push from the count and the registered accept, and the entry is not
-    // due before then. An event of kind 2 or 3 with a length reports
-    // exactly one ring run.
+    // errors of runs that completed before their event arrived
+    // Such an error is kept by run index for the last 16 runs. The slice
+    // issues fewer than 16 runs beyond the oldest event that it has not
+    // handed over, so an error that leaves this window belongs to the next
+    // event to arrive, and a new event takes every kept error of a run up to
+    // its own count.
+    assign early_slot = completed_next[3:0];
+
+    always_comb begin
+      for (int p = 0; p < EARLY_DEPTH; p++) begin
+        early_mask[p] = fresh_open | (4'(completed[3:0] - 4'(p)) >= fresh_behind[3:0]);
+      end
+      fresh_error = early_old | ((early & early_mask) != '0);
+    end
+
+    // event run counts and ring lengths
+    // An event of kind 2 or 3 with a length reports exactly one ring run.
     assign length_set = evt_data[s][102:89] != 14'd0;
-    assign stamp_next = accepted + {7'd0, accept_now};
 
-    // a new stamp is met when no run is outstanding. The registered accept
-    // and completion reach only the last gate of the compare, because their
-    // flops can lie at the write port.
-    assign caught_up = accepted == completed;
-    assign caught_up_but_one = accepted == completed + 8'd1;
-
-    for (genvar e = 0; e < 2; e++) begin : g_stamp
-      logic stamp_gclk;
-      logic ring_gclk;
+    for (genvar e = 0; e < EVENT_DEPTH; e++) begin : g_count
+      logic count_gclk;
 
       rfe_clock_gate u_gate (
         .clk       (clk),
-        .enable    (stamp_now & (stamp_slot == 1'(e))),
+        .enable    (push & (wr_ptr == 3'(e))),
         .test_mode (test_mode),
-        .gclk      (stamp_gclk)
+        .gclk      (count_gclk)
       );
 
-      always_ff @(posedge stamp_gclk) begin
-        stamp[e] <= stamp_next;
-      end
-
-      rfe_clock_gate u_ring_gate (
-        .clk       (clk),
-        .enable    (push & (wr_ptr == 1'(e))),
-        .test_mode (test_mode),
-        .gclk      (ring_gclk)
-      );
-
-      always_ff @(posedge ring_gclk) begin
+      always_ff @(posedge count_gclk) begin
+        need[e] <= evt_data[s][110:103];
         ring[e] <= ((evt_data[s][3:0] == 4'd2) | (evt_data[s][3:0] == 4'd3)) & length_set;
         ring_units[e] <= 10'((15'(evt_data[s][102:89]) + 15'd31) >> 5);
       end
     end
 
-    // finished words waiting for the west end
-    // the room is registered, counting the words claimed up to this cycle
-    // and the read pointer as last seen, and a late read pointer only
-    // understates it
+    always_ff @(posedge clk) begin
+      if (push) begin
+        fresh_need <= evt_data[s][110:103];
+        fresh_slot <= wr_ptr;
+      end
+    end
+
+    // queue, completions and judgements
+    // the room toward the west end is registered, counting the words
+    // claimed up to this cycle and the read pointer as last seen, and a late
+    // read pointer only understates it
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        wr_ptr <= 1'b0;
-        rd_ptr <= 1'b0;
+        wr_ptr <= '0;
+        rd_ptr <= '0;
         queue_count <= '0;
         evt_ready[s] <= 1'b0;
-        accepted <= '0;
-        completed <= '0;
-        run_now <= 1'b0;
-        accept_now <= 1'b0;
-        stamp_now <= 1'b0;
-        stamp_slot <= 1'b0;
+        held <= '0;
         due <= '0;
         entry_error <= '0;
-        rest_error <= 1'b0;
+        completed <= '0;
+        completed_next <= 8'd1;
+        run_now <= 1'b0;
+        run_error <= 1'b0;
+        fresh <= 1'b0;
+        early <= '0;
+        early_old <= 1'b0;
         claimed <= '0;
         rd_seen <= '0;
         out_full <= 1'b0;
       end else begin
-        logic [1:0] count_next;
+        logic [3:0] count_next;
         logic [2:0] out_next;
-        logic [7:0] completed_next;
-        logic       rest_next;
-        count_next = queue_count + {1'b0, push} - {1'b0, pop};
-        completed_next = completed + {7'd0, run_now};
-        rest_next = rest_error | (error_to_rest & run_error);
+        count_next = queue_count + {3'd0, push} - {3'd0, pop};
         out_next = claimed + {2'd0, pop};
         queue_count <= count_next;
-        evt_ready[s] <= count_next != 2'd2;
+        evt_ready[s] <= count_next != 4'(EVENT_DEPTH);
         if (push) begin
-          wr_ptr <= ~wr_ptr;
+          wr_ptr <= wr_ptr + 3'd1;
         end
         if (pop) begin
-          rd_ptr <= ~rd_ptr;
+          rd_ptr <= rd_ptr + 3'd1;
         end
-        accept_now <= run_accept[s];
-        accepted <= stamp_next;
-        stamp_now <= push;
-        stamp_slot <= wr_ptr;
         run_now <= run_done[s];
-        completed <= completed_next;
-        rest_error <= push ? 1'b0 : rest_next;
-        for (int e = 0; e < 2; e++) begin
-          if (push && wr_ptr == 1'(e)) begin
+        run_error <= run_done[s] & run_done_error[s];
+        if (run_now) begin
+          completed <= completed_next;
+          completed_next <= completed_next + 8'd1;
+        end
+        fresh <= push;
+        for (int e = 0; e < EVENT_DEPTH; e++) begin
+          if (push && wr_ptr == 3'(e)) begin
+            held[e] <= 1'b1;
             due[e] <= 1'b0;
-            entry_error[e] <= rest_next;
+            entry_error[e] <= 1'b0;
+          end else if (fresh && fresh_slot == 3'(e)) begin
+            due[e] <= !fresh_open | (run_now & (fresh_need == completed_next));
+            entry_error[e] <= fresh_error | (owner[e] & run_error);
           end else begin
-            if (stamp_now && stamp_slot == 1'(e)) begin
-              due[e] <= !accept_now & (run_now ? caught_up_but_one : caught_up);
-            end else if (run_now && open[e] && stamp[e] == completed + 8'd1) begin
+            if (pop && rd_ptr == 3'(e)) begin
+              held[e] <= 1'b0;
+            end
+            if (run_now && open[e] && need[e] == completed_next) begin
               due[e] <= 1'b1;
             end
-            if (error_to[e] && run_error) begin
+            if (owner[e] && run_error) begin
               entry_error[e] <= 1'b1;
             end
           end
+        end
+        for (int p = 0; p < EARLY_DEPTH; p++) begin
+          if (unowned && early_slot == 4'(p)) begin
+            early[p] <= run_error;
+          end else if (fresh && early_mask[p]) begin
+            early[p] <= 1'b0;
+          end
+        end
+        if (fresh) begin
+          early_old <= 1'b0;
+        end else if (unowned && early[early_slot]) begin
+          early_old <= 1'b1;
         end
         claimed <= out_next;
         rd_seen <= out_rd[s];
@@ -224,10 +255,8 @@ module rfe_notify (
       end
     end
 
-    // ring offsets. An event may reach the queue after later runs of its
-    // slice have started, so its stamp can count runs beyond its own, and
-    // the offset of the last ring run done is not always its own. Ring
-    // events report their runs in order, so the offset is counted again
+    // ring offsets
+    // ring events report their runs in order, so the offset is counted again
     // here from the lengths of the ring events before it, as the write port
     // counts the units of the ring runs. RING_SIZE is copied here because
     // its register lies at the west end.
@@ -253,14 +282,14 @@ module rfe_notify (
     end
 
     // event data
-    // the data queue keeps pointers of its own, which follow the stamps'
-    for (genvar e = 0; e < 2; e++) begin : g_entry
+    // the data queue keeps pointers of its own, which follow the counts'
+    for (genvar e = 0; e < EVENT_DEPTH; e++) begin : g_entry
       logic   entry_gclk;
       event_t entry;
 
       rfe_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push & (data_wr_ptr == 1'(e))),
+        .enable    (push & (data_wr_ptr == 3'(e))),
         .test_mode (test_mode),
         .gclk      (entry_gclk)
       );
@@ -279,24 +308,20 @@ module rfe_notify (
     // handshake drives the data side
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        data_wr_ptr <= 1'b0;
-        data_rd_ptr <= 1'b0;
+        data_wr_ptr <= '0;
+        data_rd_ptr <= '0;
         data_pop <= 1'b0;
         data_out_wr <= '0;
       end else begin
         data_pop <= pop;
         if (push) begin
-          data_wr_ptr <= ~data_wr_ptr;
+          data_wr_ptr <= data_wr_ptr + 3'd1;
         end
         if (data_pop) begin
-          data_rd_ptr <= ~data_rd_ptr;
+          data_rd_ptr <= data_rd_ptr + 3'd1;
           data_out_wr <= data_out_wr + 3'd1;
         end
       end
-    end
-
-    always_ff @(posedge clk) begin
-      run_error <= run_done[s] & run_done_error[s];
     end
 
     always_ff @(posedge clk) begin

@@ -3,8 +3,9 @@ module rfe_place #(
   parameter int END_DEPTH = 16,
   parameter int LK_DEPTH  = 16,
   parameter int EXT_DEPTH = 8,
-  parameter int RUN_DEPTH = 2,
-  parameter int EVT_DEPTH = 2,
+  parameter int RUN_DEPTH = 4,
+  parameter int GRP_DEPTH = 4,
+  parameter int EVT_DEPTH = 4,
   parameter int INV_DEPTH = 2
 ) (
   input  logic         clk,
@@ -189,16 +190,27 @@ module rfe_place #(
     logic [15:0]  pd;
   } inv_t;
 
+  typedef struct packed {
+    logic [14:0]  pos;
+    logic [13:0]  len;
+    logic [1:0]   gap;
+    logic [4:0]   count;
+    logic         shared;
+  } grp_t;
+
   localparam int DW = $clog2(DSC_DEPTH);
   localparam int LW = $clog2(LK_DEPTH);
-  // every verdict belongs to an FPDU end that is still queued, so the verdict
-  // queue needs no more entries than the end queue
-  localparam int CV_DEPTH = END_DEPTH;
+  // A verdict arrives for an FPDU end in the end queue or for one still in the six
+  // pass registers ahead of it (tracker output, marker strip output and skid, align
+  // input queue of two and stage c), and each of those carries at most one end.
+  localparam int CV_FLIGHT = 6;
+  localparam int CV_DEPTH = END_DEPTH + CV_FLIGHT;
   localparam int EW = $clog2(END_DEPTH);
   localparam int CW = $clog2(CV_DEPTH);
   localparam int NW = $clog2(INV_DEPTH);
   localparam int XW = $clog2(EXT_DEPTH);
   localparam int RW = $clog2(RUN_DEPTH);
+  localparam int GW = $clog2(GRP_DEPTH);
   localparam int VW = $clog2(EVT_DEPTH);
 
   // descriptor queue
@@ -408,10 +420,10 @@ module rfe_place #(
       cv_count <= '0;
     end else begin
       if (cv_valid) begin
-        cv_tail <= cv_tail + CW'(1);
+        cv_tail <= (cv_tail == CW'(CV_DEPTH - 1)) ? '0 : cv_tail + CW'(1);
       end
       if (cv_pop) begin
-        cv_head <= cv_head + CW'(1);
+        cv_head <= (cv_head == CW'(CV_DEPTH - 1)) ? '0 : cv_head + CW'(1);
       end
       cv_count <= cv_count + (CW+1)'(cv_valid) - (CW+1)'(cv_pop);
     end
@@ -537,8 +549,9 @@ module rfe_place #(
   logic [3:0]    start_held_entry;
   logic [15:0]   start_pending;
   logic [15:0]   flight_one;
-  logic          start_same;
   logic          last_out;
+  logic          clear_held;
+  logic [3:0]    clear_held_entry;
 
   // The segment start comes late from the align stage, so it is counted a cycle
   // after it arrives. The held start is added back wherever the count is read.
@@ -557,9 +570,20 @@ module rfe_place #(
     assign flight_one[e] = start_pending[e] ? (inflight[e] == 5'd0) : (inflight[e] == 5'd1);
   end
 
-  // a segment that starts as the last one of its entry leaves keeps the entry dead
-  assign start_same = seg_start_valid && (seg_start_entry == d.entry);
-  assign last_out = rel_now && flight_one[d.entry] && !start_same;
+  // The error flag of an entry is cleared a cycle after its last segment leaves, once
+  // the held start shows whether a segment of the entry started in that same cycle,
+  // which keeps it set. The late start thus reaches only a flop. No descriptor of a
+  // segment that starts then can reach the sequencer a cycle later.
+  assign last_out = rel_now && flight_one[d.entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_held <= 1'b0;
+    end else begin
+      clear_held <= last_out;
+    end
+    clear_held_entry <= d.entry;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -576,7 +600,7 @@ module rfe_place #(
         end
         if (err_now && (err_entry_now == 4'(e))) begin
           dead[e] <= 1'b1;
-        end else if (last_out && (d.entry == 4'(e))) begin
+        end else if (clear_held && (clear_held_entry == 4'(e)) && !start_pending[e]) begin
           dead[e] <= 1'b0;
         end
       end
@@ -605,6 +629,7 @@ module rfe_place #(
   logic [2:0]    status;
   logic          need_lookup;
   logic [13:0]   piece_len;
+  logic          piece_empty;
   logic [9:0]    last_data_row;
   logic          shared_ok;
   logic [9:0]    item_last_row;
@@ -634,6 +659,7 @@ module rfe_place #(
   // dropped whole and reported at its end, like a segment dropped at the tracker.
   logic          seg_begin;
   logic          seg_quiet;
+  logic          seq_last_join;
   logic          quiet_now;
   logic          seq_sts_drop;
 
@@ -669,6 +695,8 @@ module rfe_place #(
       piece_len = 14'(x.pos - d.pos + 15'd1);
     end
   end
+
+  assign piece_empty = (x.pos == d.pos);
 
   // staging rows of a whole FPDU and of a piece, and whether the first is the last one read before
   assign piece_last_row = x.seg ? 10'((x.pos - 15'd1) >> 5) : x.pos[14:5];
@@ -830,7 +858,8 @@ module rfe_place #(
         seq_pos_next = x.pos;
         if (!silent) begin
           next_item_valid = 1'b1;
-          next_item.run = 2'(RUN_DATA);
+          // a segment of marker bytes alone leaves an empty piece, which has no ring run
+          next_item.run = piece_empty ? 2'(RUN_NONE) : 2'(RUN_DATA);
           next_item.kind = 2'd1;
           next_item.pos = d.pos;
           next_item.len = piece_len;
@@ -887,6 +916,7 @@ module rfe_place #(
       sts_drop <= 1'b0;
       seg_begin <= 1'b1;
       seg_quiet <= 1'b0;
+      seq_last_join <= 1'b0;
       inv_skip <= 1'b0;
     end else begin
       if (item_free) begin
@@ -915,6 +945,7 @@ module rfe_place #(
         if (seg_begin) begin
           seg_quiet <= silent;
         end
+        seq_last_join <= next_item_valid && next_item.joinable;
       end
       inv_skip <= inv_pop && !inv_finish;
     end
@@ -954,20 +985,35 @@ module rfe_place #(
     end
   end
 
-  // run builder: joins tagged FPDUs that are ready together
+  // run builder: joins the tagged FPDUs of one run
 
   /* verilator lint_off UNUSEDSIGNAL */
   item_t         pend;
   /* verilator lint_on UNUSEDSIGNAL */
   logic          pend_valid;
+  logic [31:0]   pend_to_next;
+  logic [13:0]   pend_room;
   logic          join_now;
   logic          run_push;
+  logic          run_ready;
   run_t          run_in;
-  logic          ext_push;
-  ext_t          ext_in;
   logic          run_room;
-  logic          ext_room;
   logic [14:0]   joined_len;
+  logic [31:0]   item_to_next;
+  logic          next_match;
+  logic          hold;
+  grp_t          group;
+  logic          group_valid;
+  logic          group_gap_known;
+  logic [14:0]   group_end;
+  logic [14:0]   group_gap;
+  logic          in_group;
+  logic          group_take;
+  logic          direct_ok;
+  logic          direct;
+  logic          grp_push;
+  logic          grp_room_one;
+  logic          grp_room_two;
 
   // The item continues the run when pend.addr + pend.len equals its address. The sum is
   // checked bit by bit against the carry that each bit of the item address needs, so
@@ -982,60 +1028,71 @@ module rfe_place #(
   assign carry_out = (pend.addr & 64'(pend.len)) | (sum_half & ~item.addr);
   assign follows_run = (carry_in == {carry_out[62:0], 1'b0});
   assign joined_len = {1'b0, pend.len} + {1'b0, item.len};
+
+  // An item's extent goes straight to the extent queue when nothing older waits for it.
+  // Otherwise extents are kept as groups of equal extents at a fixed stride, so that a
+  // run of 31 FPDUs needs few entries. The open group is the pending run's last one, and
+  // an item extends it when it has the group's length and starts 20 to 23 bytes (CRC, pad
+  // and the next header) after its last extent, with the same pad. The expander takes
+  // the open group's extents as they come, so that a held run is fetched while it
+  // waits, and the group stays open with no extents left.
+  assign group_gap = item.pos - group_end;
+  assign in_group = group_valid && (item.len == group.len) && (group_gap[14:2] == 13'd5) &&
+                    (!group_gap_known || (group_gap[1:0] == group.gap));
+
   assign join_now = pend_valid && item_valid && pend.joinable && item.joinable && !pend.closes &&
                     (pend.stag == item.stag) && follows_run &&
-                    (joined_len <= 15'd4096) && (pend.lookups != 5'd31) && ext_room;
+                    (joined_len <= 15'd4096) && (pend.lookups != 5'd31) && (in_group || grp_room_two);
 
-  // a pending run leaves as soon as the next item cannot join it, even if that item
-  // must wait, because the pending run's own extents may be what fills the queue
-  always_comb begin
-    item_take = 1'b0;
-    run_push = 1'b0;
-    ext_push = 1'b0;
-    if (join_now) begin
-      item_take = 1'b1;
-      ext_push = 1'b1;
+  // The pending run waits for its next FPDU only while that FPDU is known to come: its
+  // descriptor is at the head and continues the run, or no descriptor has been taken
+  // after the one that joined last. next_match is registered and may hold the run one
+  // cycle longer than needed.
+  assign item_to_next = item.evt.tm + 32'(item.len);
+
+  always_ff @(posedge clk) begin
+    if (item_valid) begin
+      next_match <= !d_valid || (!d.seg && d.lk && (d.conn == item.evt.conn) && (d.sm == item.stag) &&
+                                 (d.tm == item_to_next));
     end else begin
-      if (pend_valid && run_room) begin
-        run_push = 1'b1;
-      end
-      if (item_valid && (!pend_valid || run_room) && ((item.run != 2'(RUN_DATA)) || ext_room)) begin
-        item_take = 1'b1;
-        ext_push = (item.run == 2'(RUN_DATA));
-      end
+      next_match <= !d_valid || (!d.seg && d.lk && (d.conn == pend.evt.conn) && (d.sm == pend.stag) &&
+                                 (d.tm == pend_to_next));
     end
   end
 
-  assign run_in = '{run: pend.run, kind: pend.kind, addr: pend.addr, len: pend.len, lookups: pend.lookups, evt: pend.evt};
-  // fetch rows, and whether the extent starts a CRC and header after the previous one
-  logic [14:0]   ext_in_gap;
-  logic [9:0]    ext_in_first;
-  logic [9:0]    ext_in_last;
-  logic [14:0]   last_ext_end;
+  assign hold = pend.joinable && !pend.closes && (pend.lookups != 5'd31) &&
+                (d_valid ? (next_match && (d.plen <= pend_room)) : seq_last_join);
 
-  assign ext_in_gap = item.pos - last_ext_end;
-  assign ext_in_first = item.pos[14:5];
-  assign ext_in_last = item.last_row;
+  // a pending run leaves as soon as the next item cannot join it, even if that item
+  // must wait, because the run's own groups may be what fills the queue
+  assign run_ready = pend_valid && run_room && (!group_valid || (group.count == '0) || grp_room_one);
 
   always_comb begin
-    ext_in.pos = item.pos;
-    ext_in.len = item.len;
-    ext_in.shared = item.shared;
-    ext_in.follows = (ext_in_gap >= 15'd20) && (ext_in_gap <= 15'd23);
-    ext_in.over = (item.len > 14'd32);
-    ext_in.limit = (item.len > 14'd64) ? 6'd63 : 6'(item.len - 14'd1);
-    ext_in.fetch_first = item.shared ? ext_in_first + 10'd1 : ext_in_first;
-    ext_in.fetch_last = ext_in_last;
-    ext_in.fetch_skip = item.shared && (ext_in_first == ext_in_last);
+    item_take = 1'b0;
+    run_push = 1'b0;
+    if (join_now) begin
+      item_take = 1'b1;
+    end else begin
+      run_push = run_ready && (item_valid || !hold);
+      item_take = item_valid && (!pend_valid || run_push);
+    end
   end
+
+  // a new group keeps one entry free, so that the last group can always leave with its run
+  assign grp_push = ((join_now && !in_group) || run_push) && group_valid && (group.count != '0) && !group_take;
+
+  assign run_in = '{run: pend.run, kind: pend.kind, addr: pend.addr, len: pend.len, lookups: pend.lookups, evt: pend.evt};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_valid <= 1'b0;
+      group_valid <= 1'b0;
     end else if (item_take) begin
       pend_valid <= 1'b1;
+      group_valid <= (item.run == 2'(RUN_DATA));
     end else if (run_push) begin
       pend_valid <= 1'b0;
+      group_valid <= 1'b0;
     end
   end
 
@@ -1054,9 +1111,181 @@ module rfe_place #(
       pend.closes <= item.closes;
       pend.lookups <= pend.lookups + 5'd1;
       pend.evt <= item.evt;
+      pend_room <= pend_room - item.len;
     end else begin
       pend <= item;
+      pend_room <= 14'd4096 - item.len;
     end
+    pend_to_next <= item_to_next;
+    group_end <= item.pos + 15'(item.len);
+  end
+
+  logic          group_gclk;
+
+  rfe_clock_gate u_group_gate (
+    .clk       (clk),
+    .enable    (item_take || group_take),
+    .test_mode (test_mode),
+    .gclk      (group_gclk)
+  );
+
+  always_ff @(posedge group_gclk) begin
+    if (join_now && in_group) begin
+      if (direct) begin
+        group.count <= '0;
+      end else if (group_take || (group.count == '0)) begin
+        group.pos <= item.pos;
+        group.shared <= item.shared;
+        group.count <= 5'd1;
+      end else begin
+        group.count <= group.count + 5'd1;
+      end
+      group.gap <= group_gap[1:0];
+      group_gap_known <= 1'b1;
+    end else if (item_take) begin
+      group <= '{pos: item.pos, len: item.len, gap: 2'd0, count: direct ? 5'd0 : 5'd1, shared: item.shared};
+      group_gap_known <= 1'b0;
+    end else begin
+      group.count <= '0;
+    end
+  end
+
+  // group queue and extent expander
+
+  grp_t          grp_mem [GRP_DEPTH];
+  logic [GW-1:0] grp_head;
+  logic [GW-1:0] grp_tail;
+  logic [GW:0]   grp_count;
+  logic          grp_pop;
+  grp_t          grp_out;
+  logic          xp_valid;
+  logic [14:0]   xp_pos;
+  logic [13:0]   xp_len;
+  logic          xp_shared;
+  logic [14:0]   xp_tail;
+  logic [14:0]   xp_step;
+  logic [4:0]    xp_left;
+  logic [14:0]   xp_pos_next;
+  logic          ext_push;
+  ext_t          ext_in;
+  logic          ext_room;
+
+  assign grp_room_one = (grp_count < (GW+1)'(GRP_DEPTH));
+  assign grp_room_two = (grp_count < (GW+1)'(GRP_DEPTH - 1));
+  assign grp_out = grp_mem[grp_head];
+
+  for (genvar i = 0; i < GRP_DEPTH; i++) begin : g_grp
+    logic gclk;
+
+    rfe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (grp_push && (grp_tail == GW'(i))),
+      .test_mode (test_mode),
+      .gclk      (gclk)
+    );
+
+    grp_t entry_q;
+
+    always_ff @(posedge gclk) begin
+      entry_q <= group;
+    end
+
+    assign grp_mem[i] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grp_head <= '0;
+      grp_tail <= '0;
+      grp_count <= '0;
+    end else begin
+      if (grp_push) begin
+        grp_tail <= grp_tail + GW'(1);
+      end
+      if (grp_pop) begin
+        grp_head <= grp_head + GW'(1);
+      end
+      grp_count <= grp_count + (GW+1)'(grp_push) - (GW+1)'(grp_pop);
+    end
+  end
+
+  // one extent a cycle into the extent queue, the next group loaded as the last one
+  // goes, from the queue or else from the open group
+  logic          xp_free;
+  logic          xp_load;
+  grp_t          xp_source;
+
+  assign direct_ok = !xp_valid && (grp_count == '0) && !(group_valid && (group.count != '0)) && ext_room;
+  assign direct = direct_ok && (item.run == 2'(RUN_DATA));
+  assign ext_push = xp_valid ? ext_room : (item_take && direct);
+  assign xp_free = !xp_valid || (ext_push && (xp_left == 5'd1));
+  assign grp_pop = (grp_count != '0) && xp_free;
+  assign group_take = (grp_count == '0) && xp_free && group_valid && (group.count != '0);
+  assign xp_load = grp_pop || group_take;
+  assign xp_source = (grp_count != '0) ? grp_out : group;
+  assign xp_pos_next = xp_pos + xp_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xp_valid <= 1'b0;
+    end else if (xp_load) begin
+      xp_valid <= 1'b1;
+    end else if (xp_valid && ext_push && (xp_left == 5'd1)) begin
+      xp_valid <= 1'b0;
+    end
+  end
+
+  logic          xp_gclk;
+
+  rfe_clock_gate u_xp_gate (
+    .clk       (clk),
+    .enable    (xp_load || (xp_valid && ext_room)),
+    .test_mode (test_mode),
+    .gclk      (xp_gclk)
+  );
+
+  always_ff @(posedge xp_gclk) begin
+    if (xp_load) begin
+      xp_pos <= xp_source.pos;
+      xp_len <= xp_source.len;
+      xp_shared <= xp_source.shared;
+      xp_tail <= xp_source.pos + 15'(xp_source.len) - 15'd1;
+      xp_step <= 15'(xp_source.len) + 15'd20 + 15'(xp_source.gap);
+      xp_left <= xp_source.count;
+    end else begin
+      xp_pos <= xp_pos_next;
+      xp_tail <= xp_tail + xp_step;
+      xp_shared <= (xp_pos_next[14:5] == xp_tail[14:5]);
+      xp_left <= xp_left - 5'd1;
+    end
+  end
+
+  // fetch rows, and whether the extent starts a CRC and header after the previous one
+  logic [14:0]   in_pos;
+  logic [13:0]   in_len;
+  logic          in_shared;
+  logic [14:0]   ext_in_gap;
+  logic [9:0]    ext_in_first;
+  logic [9:0]    ext_in_last;
+  logic [14:0]   last_ext_end;
+
+  assign in_pos = xp_valid ? xp_pos : item.pos;
+  assign in_len = xp_valid ? xp_len : item.len;
+  assign in_shared = xp_valid ? xp_shared : item.shared;
+  assign ext_in_gap = in_pos - last_ext_end;
+  assign ext_in_first = in_pos[14:5];
+  assign ext_in_last = xp_valid ? xp_tail[14:5] : item.last_row;
+
+  always_comb begin
+    ext_in.pos = in_pos;
+    ext_in.len = in_len;
+    ext_in.shared = in_shared;
+    ext_in.follows = (ext_in_gap >= 15'd20) && (ext_in_gap <= 15'd23);
+    ext_in.over = (in_len > 14'd32);
+    ext_in.limit = (in_len > 14'd64) ? 6'd63 : 6'(in_len - 14'd1);
+    ext_in.fetch_first = in_shared ? ext_in_first + 10'd1 : ext_in_first;
+    ext_in.fetch_last = ext_in_last;
+    ext_in.fetch_skip = in_shared && (ext_in_first == ext_in_last);
   end
 
   // run and extent queues
@@ -1105,16 +1334,16 @@ module rfe_place #(
     assign run_mem[i] = entry_q;
   end
 
-  // the free tail entry is written whenever an item waits, so that the late join
+  // the free tail entry is written whenever an item may go to it, so that the late join
   // decision selects no data, and only ext_push makes it part of the queue
-  assign ext_write = item_valid && ext_room;
+  assign ext_write = xp_valid ? ext_room : (item_valid && direct_ok);
 
   always_ff @(posedge clk) begin
     if (ext_write) begin
       ext_mem[ext_tail] <= ext_in;
     end
     if (ext_push) begin
-      last_ext_end <= item.pos + 15'(item.len);
+      last_ext_end <= in_pos + 15'(in_len);
     end
   end
 
@@ -2039,6 +2268,7 @@ module rfe_place #(
   logic [VW-1:0] evq_tail;
   logic [VW:0]   evq_count;
   logic          evq_pop;
+  logic          runs_far;
   logic [7:0]    need_in;
   logic [7:0]    need_gap;
   logic          evt_skid_valid;
@@ -2048,7 +2278,7 @@ module rfe_place #(
   evt_t          eh;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign evq_room = (evq_count < (VW+1)'(EVT_DEPTH));
+  assign evq_room = (evq_count < (VW+1)'(EVT_DEPTH)) && !runs_far;
   assign need_in = (cur.run != 2'(RUN_NONE)) ? runs_issued + 8'd1 : runs_issued;
   assign eh = evq_mem[evq_head];
   assign need_gap = runs_done - evq_need[evq_head];
@@ -2095,8 +2325,25 @@ module rfe_place #(
     end
   end
 
-  assign evt_word = {5'd0, eh.qn, 16'd0, eh.length, eh.tm, eh.sm, eh.lookup, eh.status, eh.last,
+  // the ring offset field carries the event's run count, which the top replaces
+  assign evt_word = {5'd0, eh.qn, 8'd0, evq_need[evq_head], eh.length, eh.tm, eh.sm, eh.lookup, eh.status, eh.last,
                      eh.opcode, eh.conn, 2'd0, 1'b0, eh.kind};
+
+  // runs beyond the oldest event not yet handed over
+  // The top keeps the write errors of runs that complete before their event
+  // arrives for the last 16 runs only. The distance is registered, so it can
+  // reach 13 with the limit at 12.
+  logic [7:0]    oldest_need;
+
+  assign oldest_need = evt_valid ? evt_data[110:103] : evq_need[evq_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      runs_far <= 1'b0;
+    end else begin
+      runs_far <= (evt_valid || (evq_count != '0)) && ((runs_issued - oldest_need) >= 8'd12);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2144,6 +2391,12 @@ module rfe_place #(
   always_comb begin
     if (ext_count != '0) begin
       free_next = q_row;
+    end else if (xp_valid) begin
+      free_next = xp_pos[14:5];
+    end else if (grp_count != '0) begin
+      free_next = grp_out.pos[14:5];
+    end else if (group_valid && (group.count != '0)) begin
+      free_next = group.pos[14:5];
     end else if (item_valid && (item.run == 2'(RUN_DATA))) begin
       free_next = item.pos[14:5];
     end else if (spare_valid && (spare.run == 2'(RUN_DATA))) begin

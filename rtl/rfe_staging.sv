@@ -28,6 +28,14 @@ module rfe_staging (
   logic [255:0] wdata_q;
   logic [255:0] bank_rdata [2];
   logic         wdata_gclk;
+  logic         held_valid;
+  logic [8:0]   held_row;
+  logic [255:0] held_data;
+  logic         held_gclk;
+  logic         fresh_first;
+  logic         fresh_hold;
+  logic         put_valid;
+  logic [8:0]   put_row;
 
   assign rd_ready = !retry_valid;
 
@@ -35,8 +43,16 @@ module rfe_staging (
   assign req_valid = retry_valid || rd_en;
   assign req_row = retry_valid ? retry_row : rd_row;
 
-  // write priority on a same-bank collision
-  assign collide = req_valid && wr_en && (wr_row[0] == req_row[0]);
+  // One write goes to the banks each cycle, the held one first. A read that meets
+  // the fresh write in its bank goes first and the write is held a cycle, because a
+  // lost read cycle is never made up while ingress and drain both run a row a cycle.
+  // A read of the very row being written waits for it, as does one that meets the
+  // held write.
+  assign fresh_first = wr_en && !held_valid;
+  assign put_valid = held_valid || (fresh_first && !(req_valid && (req_row[0] == wr_row[0]) && (req_row != wr_row)));
+  assign put_row = held_valid ? held_row : wr_row;
+  assign fresh_hold = wr_en && !(fresh_first && put_valid);
+  assign collide = req_valid && ((put_valid && (req_row[0] == put_row[0])) || (wr_en && (req_row == wr_row)));
   assign issue = req_valid && !collide;
 
   always_ff @(posedge clk) begin
@@ -44,11 +60,25 @@ module rfe_staging (
       retry_valid <= 1'b0;
       issue_q <= 1'b0;
       rd_valid <= 1'b0;
+      held_valid <= 1'b0;
     end else begin
       retry_valid <= collide;
       issue_q <= issue;
       rd_valid <= issue_q;
+      held_valid <= fresh_hold;
     end
+  end
+
+  rfe_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (fresh_hold),
+    .test_mode (test_mode),
+    .gclk      (held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    held_row <= wr_row;
+    held_data <= wr_data;
   end
 
   always_ff @(posedge clk) begin
@@ -61,7 +91,7 @@ module rfe_staging (
 
   // every SRAM input leaves a flop, so requests reach the banks one cycle late
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign bank_we[b] = wr_en && (wr_row[0] == 1'(b));
+    assign bank_we[b] = put_valid && (put_row[0] == 1'(b));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -74,7 +104,7 @@ module rfe_staging (
     end
 
     always_ff @(posedge clk) begin
-      bank_addr_q[b] <= bank_we[b] ? wr_row[8:1] : req_row[8:1];
+      bank_addr_q[b] <= bank_we[b] ? put_row[8:1] : req_row[8:1];
     end
 
     rfe_sram_256x128 u_low (
@@ -98,13 +128,13 @@ module rfe_staging (
 
   rfe_clock_gate u_wdata_gate (
     .clk       (clk),
-    .enable    (wr_en),
+    .enable    (put_valid),
     .test_mode (test_mode),
     .gclk      (wdata_gclk)
   );
 
   always_ff @(posedge wdata_gclk) begin
-    wdata_q <= wr_data;
+    wdata_q <= held_valid ? held_data : wr_data;
   end
 
   assign rd_data = rd_bank ? bank_rdata[1] : bank_rdata[0];

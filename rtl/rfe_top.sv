@@ -181,7 +181,6 @@ module rfe_top (
   logic [3:0][15:0]  ring_rd;
   logic [3:0][15:0]  ring_wr;
 
-  logic [3:0]        run_accept;
   logic [3:0]        run_done;
   logic [3:0][1:0]   run_done_kind;
   logic [3:0]        run_done_error;
@@ -652,7 +651,7 @@ module rfe_top (
     .dma_bvalid      (dma0_bvalid),
     .dma_bready      (dma0_bready),
     .dma_bresp       (dma0_bresp),
-    .run_accept      (run_accept[0]),
+    .run_accept      (),
     .run_done        (run_done[0]),
     .run_done_kind   (run_done_kind[0]),
     .run_done_error  (run_done_error[0]),
@@ -693,7 +692,7 @@ module rfe_top (
     .dma_bvalid      (dma1_bvalid),
     .dma_bready      (dma1_bready),
     .dma_bresp       (dma1_bresp),
-    .run_accept      (run_accept[1]),
+    .run_accept      (),
     .run_done        (run_done[1]),
     .run_done_kind   (run_done_kind[1]),
     .run_done_error  (run_done_error[1]),
@@ -734,7 +733,7 @@ module rfe_top (
     .dma_bvalid      (dma2_bvalid),
     .dma_bready      (dma2_bready),
     .dma_bresp       (dma2_bresp),
-    .run_accept      (run_accept[2]),
+    .run_accept      (),
     .run_done        (run_done[2]),
     .run_done_kind   (run_done_kind[2]),
     .run_done_error  (run_done_error[2]),
@@ -775,7 +774,7 @@ module rfe_top (
     .dma_bvalid      (dma3_bvalid),
     .dma_bready      (dma3_bready),
     .dma_bresp       (dma3_bresp),
-    .run_accept      (run_accept[3]),
+    .run_accept      (),
     .run_done        (run_done[3]),
     .run_done_kind   (run_done_kind[3]),
     .run_done_error  (run_done_error[3]),
@@ -800,7 +799,6 @@ module rfe_top (
     .evt_valid       (evt_valid),
     .evt_ready       (evt_ready),
     .evt_data        (evt_data),
-    .run_accept      (run_accept),
     .run_done        (run_done),
     .run_done_kind   (run_done_kind),
     .run_done_error  (run_done_error),

@@ -15,11 +15,10 @@ sdc = ["constraints/rfe_slice.sdc"]
 # constant outputs and unread inputs
 [[allow]]
 what = "constant_output"
-names = ["evt_data[3]", "evt_data[4]", "evt_data[5]", "evt_data[103]", "evt_data[104]", "evt_data[105]",
-         "evt_data[106]", "evt_data[107]", "evt_data[108]", "evt_data[109]", "evt_data[110]", "evt_data[111]",
-         "evt_data[112]", "evt_data[113]", "evt_data[114]", "evt_data[115]", "evt_data[116]", "evt_data[117]",
-         "evt_data[118]", "evt_data[123]", "evt_data[124]", "evt_data[125]", "evt_data[126]", "evt_data[127]"]
-reason = "the event word shares the notification format: event kinds stop at 4, so kind bit 3 is 0, the slice leaves the slice index and ring offset at 0 for the top to fill, and the reserved bits are 0"
+names = ["evt_data[3]", "evt_data[4]", "evt_data[5]", "evt_data[111]", "evt_data[112]", "evt_data[113]",
+         "evt_data[114]", "evt_data[115]", "evt_data[116]", "evt_data[117]", "evt_data[118]", "evt_data[123]",
+         "evt_data[124]", "evt_data[125]", "evt_data[126]", "evt_data[127]"]
+reason = "the event word shares the notification format: event kinds stop at 4, so kind bit 3 is 0, the slice leaves the slice index at 0 for the top to fill, the run count takes only the low 8 bits of the ring offset field, and the reserved bits are 0"
 
 [[allow]]
 what = "unread_input"

@@ -13,7 +13,8 @@ STAGING_SOURCES = rtl/rfe_staging.sv rtl/rfe_sram_256x128.sv rtl/rfe_clock_gate.
 PLACE_OTHERS = rtl/rfe_fpdu_align.sv rtl/rfe_ddp_parse.sv $(STAGING_SOURCES)
 PLACE_SOURCES = rtl/rfe_place.sv $(PLACE_OTHERS)
 
-PLACE_RUNS = basic spill errors join short throughput_44 throughput_65 throughput_100 throughput_random
+PLACE_RUNS = basic spill errors join short throughput_44 throughput_65 throughput_100 throughput_random \
+             empty_piece verdicts long_write
 
 basic_ARGS = +test=basic
 spill_ARGS = +test=spill
@@ -24,6 +25,13 @@ throughput_44_ARGS = +test=throughput +size=44
 throughput_65_ARGS = +test=throughput +size=65
 throughput_100_ARGS = +test=throughput +size=100
 throughput_random_ARGS = +test=throughput_random
+empty_piece_ARGS = +test=empty_piece
+verdicts_ARGS = +test=verdicts +seed=8
+long_write_ARGS = +test=long_write +size=124
+
+# Sends and long Writes while the notification path holds events back
+PLACE_RUNS += held_events
+held_events_ARGS = +test=held_events
 
 .PHONY: unit-back unit-rfe_staging unit-rfe_place $(addprefix unit-rfe_place-,$(PLACE_RUNS))
 
@@ -75,6 +83,11 @@ inv_crc_SED = s/assign inv_go = d.inv \&\& !crc_bad/assign inv_go = d.inv/
 inv_crc_TEST = errors
 zero_ring_SED = s/if (d.plen != 14'd0) begin/if (1'b1) begin/
 zero_ring_TEST = errors
+
+# a slice that issues runs without limit past an event the notification path has not taken
+MUTANTS += far_runs
+far_runs_SED = s/>= 8'd12);/>= 8'd200);/
+far_runs_TEST = held_events
 
 .PHONY: unit-back-mutants $(addprefix unit-back-mutant-,$(MUTANTS))
 

@@ -242,6 +242,7 @@ module rfe_place_tb;
     longint unsigned addr;
     int unsigned     stag;
     bit              last;
+    int              segment;
     byte unsigned    data [$];
   endclass
 
@@ -289,6 +290,12 @@ module rfe_place_tb;
   int        drop_runs = 0;
   int        spill_pieces = 0;
   int        short_passes = 1;
+  int        model_seg = 0;
+  int        runs_seen = 0;
+  int        early_releases = 0;
+  ExpRun     prev_tail = null;
+  int        prev_len = 0;
+  int        prev_count = 0;
 
   // steering tags: index 1 to 15 are valid, 20 has a bad key, 21 misses the rights
   function automatic int tag_status(int unsigned stag, bit op, longint unsigned to, int len);
@@ -421,6 +428,7 @@ module rfe_place_tb;
     r.last = last;
     r.data = data;
     r.lookups = (kind == 1) ? 0 : 1;
+    r.segment = model_seg;
     exp_runs.push_back(r);
     runs_expected++;
   endfunction
@@ -495,7 +503,10 @@ module rfe_place_tb;
           piece.push_back(k.stream[j]);
         end
         if (!k.dead) begin
-          expect_run(1, 0, 0, 0, piece);
+          // a piece of marker bytes alone has no ring run
+          if (piece.size() != 0) begin
+            expect_run(1, 0, 0, 0, piece);
+          end
           expect_evt(3, k.id, 0, f.stop <= b, (f.stop <= b && !f.crc_ok) ? 1 : 0, 0, 0, 0, piece.size(), 0,
                      runs_expected - 1);
           spill_pieces++;
@@ -608,6 +619,7 @@ module rfe_place_tb;
     int slot_start;
     a = k.sent;
     b = a + n;
+    model_seg = segments + 1;
     model_segment(k, a, b);
     k.sent = b;
     segments++;
@@ -699,6 +711,22 @@ module rfe_place_tb;
       pass_q.push_back(cur);
       p += c;
     end
+    // a segment that held marker bytes alone reaches the align stage as one empty pass
+    if (n == 0) begin
+      cur = new();
+      cur.count = 0;
+      cur.first = 1;
+      cur.last = 1;
+      cur.conn = k.id;
+      cur.entry = k.entry;
+      cur.segment = segments;
+      foreach (k.fpdus[i]) begin
+        if (k.fpdus[i].start < b && k.fpdus[i].stop > b) begin
+          cur.open = 1;
+        end
+      end
+      pass_q.push_back(cur);
+    end
     // the first pass of a segment that starts inside an FPDU
     begin
       bit starts_inside;
@@ -751,6 +779,7 @@ module rfe_place_tb;
   int  cv_delay = 3;
   int  plc_ready_percent = 100;
   int  evt_ready_percent = 100;
+  bit  evt_hold = 0;
   int  lkq_ready_percent = 100;
   int  passes_sent = 0;
   longint unsigned verdict_time [$];
@@ -765,14 +794,22 @@ module rfe_place_tb;
   longint unsigned last_pass_cycle = 0;
   int  fresh_passes = 0;
 
+  // With flight_depth set, passes leave a model of the tracker and marker strip up to
+  // that many ahead of the framed stream, and each verdict follows its pass by cv_delay
+  // cycles from there, so verdicts can come before their ends are queued.
+  int  flight_depth = 0;
+  Pass flight_q [$];
+
   always @(posedge clk) begin
     if (rst_n) begin
+      bit presented;
+      Pass n;
       if (fr_valid && fr_ready) begin
         passes_sent++;
         if (!fr_repeat) begin
           fresh_passes++;
         end
-        if (fr_end_valid) begin
+        if (fr_end_valid && flight_depth == 0) begin
           verdict_time.push_back(cycle + longint'(cv_delay));
           verdict_ok.push_back(pass_end_ok);
         end
@@ -785,10 +822,17 @@ module rfe_place_tb;
       if (fr_valid && !fr_ready && in_segment) begin
         in_segment_stalls++;
       end
+      presented = fr_valid && !fr_ready;
       if (!fr_valid || fr_ready) begin
-        if (pass_q.size() != 0 && ($urandom_range(0, 99) >= gap_percent)) begin
-          Pass n;
+        n = null;
+        if (flight_depth != 0) begin
+          if (flight_q.size() != 0) begin
+            n = flight_q.pop_front();
+          end
+        end else if (pass_q.size() != 0 && ($urandom_range(0, 99) >= gap_percent)) begin
           n = pass_q.pop_front();
+        end
+        if (n != null) begin
           for (int j = 0; j < 32; j++) begin
             fr_data[8*j +: 8] <= n.data[j];
           end
@@ -808,8 +852,18 @@ module rfe_place_tb;
           fr_drop <= n.drop;
           fr_abort <= n.abort;
           pass_end_ok <= n.end_ok;
+          presented = 1;
         end else begin
           fr_valid <= 1'b0;
+        end
+      end
+      if (flight_depth != 0 && flight_q.size() + int'(presented) < flight_depth && pass_q.size() != 0 &&
+          ($urandom_range(0, 99) >= gap_percent)) begin
+        n = pass_q.pop_front();
+        flight_q.push_back(n);
+        if (n.end_valid) begin
+          verdict_time.push_back(cycle + longint'(cv_delay));
+          verdict_ok.push_back(n.end_ok);
         end
       end
       cv_valid <= 1'b0;
@@ -823,6 +877,10 @@ module rfe_place_tb;
   end
 
   logic pass_end_ok = 1'b0;
+
+  int stretch = 0;
+  int plc_left = 0;
+  int evt_left = 0;
 
   // lookups answer seven cycles after they are taken
   longint unsigned resp_time [$];
@@ -848,8 +906,24 @@ module rfe_place_tb;
         end
       end
       lkq_ready <= ($urandom_range(0, 99) < lkq_ready_percent);
-      plc_ready <= ($urandom_range(0, 99) < plc_ready_percent);
-      evt_ready <= ($urandom_range(0, 99) < evt_ready_percent);
+      if (stretch == 0) begin
+        plc_ready <= ($urandom_range(0, 99) < plc_ready_percent);
+        evt_ready <= ($urandom_range(0, 99) < evt_ready_percent) && (!evt_hold || (cycle % 350) >= 300);
+      end else begin
+        // the drain side holds each level for up to stretch cycles
+        if (plc_left == 0) begin
+          plc_ready <= ($urandom_range(0, 99) < plc_ready_percent);
+          plc_left = $urandom_range(1, stretch);
+        end else begin
+          plc_left--;
+        end
+        if (evt_left == 0) begin
+          evt_ready <= ($urandom_range(0, 99) < evt_ready_percent) && (!evt_hold || (cycle % 350) >= 300);
+          evt_left = $urandom_range(1, stretch);
+        end else begin
+          evt_left--;
+        end
+      end
       lkr_valid <= 1'b0;
       if (resp_time.size() != 0 && resp_time[0] <= cycle) begin
         ExpLookup q;
@@ -868,6 +942,8 @@ module rfe_place_tb;
 
   // checkers
 
+  int              plc_runs = 0;
+  int              plc_run_of [int];
   byte unsigned    run_bytes [$];
   bit              run_open = 0;
   int              run_kind;
@@ -922,6 +998,13 @@ module rfe_place_tb;
     if (run_len > 4096) begin
       fail($sformatf("tagged run of %0d bytes", run_len));
     end
+    // a run may leave before the next FPDU of its Write only at a segment end or a limit
+    if (prev_tail != null && exp_runs.size() != 0 && exp_runs[0].kind == 0 && !prev_tail.last &&
+        exp_runs[0].segment == prev_tail.segment && exp_runs[0].stag == prev_tail.stag &&
+        exp_runs[0].addr == prev_tail.addr + longint'(prev_tail.data.size()) &&
+        prev_len + exp_runs[0].data.size() <= 4096 && prev_count < 31) begin
+      early_releases++;
+    end
     total = 0;
     count = 0;
     while (total < run_bytes.size()) begin
@@ -950,6 +1033,9 @@ module rfe_place_tb;
     if (run_lookups != count) begin
       fail($sformatf("tagged run of %0d FPDUs retires %0d lookups", count, run_lookups));
     end
+    prev_tail = e;
+    prev_len = total;
+    prev_count = count;
     if (count > 1) begin
       joined_runs++;
     end
@@ -989,13 +1075,50 @@ module rfe_place_tb;
         end
       end
       if (plc_last) begin
+        int consumed_before;
+        consumed_before = runs_consumed;
         run_open = 0;
+        plc_runs++;
+        runs_seen++;
+        if (run_kind != 0) begin
+          prev_tail = null;
+        end
         check_run();
+        for (int i = consumed_before; i < runs_consumed; i++) begin
+          plc_run_of[i] = plc_runs;
+        end
       end
     end
   end
 
   int events = 0;
+  int most_verdicts = 0;
+
+  // the verdict queue has no back-pressure, so a count above its depth has lost a verdict
+  always @(posedge clk) begin
+    if (int'(u_place.cv_count) > most_verdicts) begin
+      most_verdicts = int'(u_place.cv_count);
+      if (most_verdicts > u_place.CV_DEPTH) begin
+        fail($sformatf("%0d verdicts wait in a queue of %0d", most_verdicts, u_place.CV_DEPTH));
+      end
+    end
+  end
+
+  // the slice issues at most 13 runs beyond the oldest event not yet taken
+  int runs_beyond = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && evt_valid) begin
+      int beyond;
+      beyond = int'(8'(plc_runs - int'(evt_data[110:103])));
+      if (beyond > 13 && beyond < 128) begin
+        fail($sformatf("%0d runs placed beyond an event that waits", beyond));
+      end
+      if (beyond < 128 && beyond > runs_beyond) begin
+        runs_beyond = beyond;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && evt_valid && evt_ready) begin
@@ -1007,7 +1130,7 @@ module rfe_place_tb;
         e = exp_evts.pop_front();
         if (int'(evt_data[3:0]) != e.kind || int'(evt_data[13:6]) != e.conn || evt_data[18] != e.last ||
             int'(evt_data[21:19]) != e.status || int'(evt_data[24:22]) != e.lookup ||
-            int'(evt_data[102:89]) != e.length || evt_data[5:4] != 0 || evt_data[118:103] != 0 ||
+            int'(evt_data[102:89]) != e.length || evt_data[5:4] != 0 || evt_data[118:111] != 0 ||
             evt_data[127:123] != 0 ||
             (e.kind != 3 && int'(evt_data[17:14]) != e.opcode) ||
             ((e.kind == 1 || e.kind == 2 || e.status == 4) && evt_data[56:25] != e.sm) ||
@@ -1020,6 +1143,9 @@ module rfe_place_tb;
         end
         if (e.after_run >= 0 && runs_consumed <= e.after_run) begin
           fail($sformatf("event kind %0d before its run was accepted", e.kind));
+        end else if (evt_data[110:103] != 8'((e.after_run >= 0) ? plc_run_of[e.after_run] : 0)) begin
+          fail($sformatf("event kind %0d counts %0d runs, expected %0d", e.kind, evt_data[110:103],
+                         (e.after_run >= 0) ? plc_run_of[e.after_run] % 256 : 0));
         end
         if (e.after_inv >= 0 && invs_answered <= e.after_inv) begin
           fail($sformatf("event kind %0d before its invalidation was answered", e.kind));
@@ -1068,6 +1194,18 @@ module rfe_place_tb;
       end
       send_segment(k, n);
     end
+  endtask
+
+  // whole FPDUs up to limit bytes, or the first FPDU alone when it is longer
+  task automatic send_upto(Conn k, int limit);
+    int n;
+    n = 0;
+    foreach (k.fpdus[j]) begin
+      if (k.fpdus[j].start >= k.sent && (n == 0 || k.fpdus[j].stop - k.sent <= limit)) begin
+        n = k.fpdus[j].stop - k.sent;
+      end
+    end
+    send_segment(k, n);
   endtask
 
   task automatic wait_drain();
@@ -1244,6 +1382,118 @@ module rfe_place_tb;
     end
   endtask
 
+  // Sends between long Writes while the notification path holds events back,
+  // so that many runs of later messages could pass a waiting event
+  task automatic test_held_events();
+    evt_hold = 1;
+    for (int round = 0; round < 16; round++) begin
+      Conn k;
+      k = conns[round % 4];
+      add_send(k, 3, 40, 40, 0);
+      add_write(k, 1 + round, 64'(round * 65536), 4000, 100, -1);
+      send_whole(k, 8);
+    end
+  endtask
+
+  // a spilled FPDU whose middle segment held marker bytes alone, so its piece there is empty
+  task automatic test_empty_piece();
+    Conn k;
+    plc_ready_percent = 80;
+    k = conns[0];
+    add_write(k, 2, 64'h100, 346, 346, -1);
+    send_segment(k, 268);
+    send_segment(k, 0);
+    send_segment(k, k.stream.size() - k.sent);
+    add_send(k, 3, 100, 100, 0);
+    send_whole(k, 1);
+    // the marker cut over two segments of its own
+    k = conns[1];
+    add_send(k, 3, 300, 300, 0);
+    send_segment(k, 100);
+    send_segment(k, 0);
+    send_segment(k, 0);
+    send_segment(k, k.stream.size() - k.sent);
+    add_write(k, 3, 0, 200, 200, -1);
+    send_whole(k, 1);
+    // the same with a bad CRC on the last piece
+    k = conns[2];
+    add_write(k, 4, 0, 500, 500, 0);
+    send_segment(k, 200);
+    send_segment(k, 0);
+    send_segment(k, k.stream.size() - k.sent);
+    // random cuts with empty segments among them
+    for (int round = 0; round < 30; round++) begin
+      k = conns[3 + (round % 3)];
+      if ($urandom_range(0, 1) == 0) begin
+        add_write(k, $urandom_range(1, 15), 64'($urandom_range(0, 4000)), $urandom_range(1, 700),
+                  $urandom_range(30, 300), -1);
+      end else begin
+        add_send(k, 3, $urandom_range(1, 500), $urandom_range(30, 300), 0);
+      end
+      while (k.sent < k.stream.size()) begin
+        int n;
+        n = $urandom_range(1, 400);
+        if (k.sent + n > k.stream.size()) begin
+          n = k.stream.size() - k.sent;
+        end
+        send_segment(k, n);
+        if (k.sent < k.stream.size() && $urandom_range(0, 2) == 0) begin
+          send_segment(k, 0);
+        end
+      end
+    end
+  endtask
+
+  // Sends in long segments while the drain side stalls in stretches, with a bad CRC on
+  // another connection between them, whole or spilled; verdicts come from passes still
+  // ahead of the end queue
+  task automatic test_verdicts();
+    int bad;
+    flight_depth = 3;
+    cv_delay = 6;
+    stretch = 300;
+    plc_ready_percent = 50;
+    evt_ready_percent = 50;
+    bad = 2;
+    for (int round = 0; round < 30; round++) begin
+      Conn k;
+      Fpdu f;
+      int limit;
+      k = conns[1];
+      limit = $urandom_range(2000, 8192);
+      while (k.stream.size() - k.sent < limit) begin
+        add_send(k, 3, $urandom_range(1, 276), 300, 0);
+      end
+      while (k.sent < k.stream.size()) begin
+        send_upto(k, limit);
+      end
+      for (int i = 0; i < 3; i++) begin
+        k = conns[bad];
+        f = add_fpdu(k, 1'b0, 3, 1, 0, 0, 0, k.next_msn, 0, $urandom_range(10, 120), 1'b0, 0);
+        if ((round + i) % 4 == 3) begin
+          send_segment(k, 30);
+          send_segment(k, k.stream.size() - k.sent);
+        end else begin
+          send_whole(k, 1);
+        end
+        bad = (bad == 15) ? 2 : bad + 1;
+      end
+    end
+  endtask
+
+  // one long RDMA Write in FPDU-aligned segments of up to 8 KB, every output ready
+  task automatic test_long_write();
+    Conn k;
+    flight_depth = 3;
+    cv_delay = 6;
+    short_passes = 0;
+    k = conns[1];
+    add_write(k, 3, 64'h1234, 100000, payload_size, -1);
+    while (k.sent < k.stream.size()) begin
+      send_upto(k, 8192);
+    end
+  endtask
+
   // runs of 20- and 24-byte FPDUs, so that three headers can wait on one row
   task automatic test_short();
     lkq_ready_percent = 80;
@@ -1297,6 +1547,14 @@ module rfe_place_tb;
       test_throughput(0);
     end else if (test == "short") begin
       test_short();
+    end else if (test == "held_events") begin
+      test_held_events();
+    end else if (test == "empty_piece") begin
+      test_empty_piece();
+    end else if (test == "verdicts") begin
+      test_verdicts();
+    end else if (test == "long_write") begin
+      test_long_write();
     end else begin
       fail({"no test ", test});
     end
@@ -1321,11 +1579,16 @@ module rfe_place_tb;
     if (test == "join" && joined_runs == 0) begin
       fail("no run was joined");
     end
-    if (test.substr(0, 9) == "throughput" && in_segment_stalls != 0) begin
+    if (test == "long_write" && early_releases != 0) begin
+      fail($sformatf("%0d runs left before the next FPDU of their Write in the same segment", early_releases));
+    end
+    if ((test.substr(0, 9) == "throughput" || test == "long_write") && in_segment_stalls != 0) begin
       fail($sformatf("%0d cycles of back pressure inside segments", in_segment_stalls));
     end
     $display("segments %0d, passes %0d, lookups %0d, events %0d, drop runs %0d, spill pieces %0d, joined runs %0d (up to %0d FPDUs)",
              segments, passes_sent, lookups, events, drop_runs, spill_pieces, joined_runs, max_join);
+    $display("up to %0d runs placed beyond an event waiting to be taken", runs_beyond);
+    $display("runs %0d, runs that left early %0d, most verdicts waiting %0d", runs_seen, early_releases, most_verdicts);
     $display("stall cycles inside segments %0d, cycles lost between segments %0d, beats per cycle %0.3f over the run",
              in_segment_stalls, int'(last_pass_cycle - first_pass_cycle + 1) - passes_sent - in_segment_stalls,
              real'(fresh_passes) / real'(last_pass_cycle - first_pass_cycle + 1));

@@ -124,7 +124,8 @@ module rfe_staging_tb;
     @(negedge clk);
     wr_en = 1'b0;
     rd_en = 1'b0;
-    repeat (4) @(posedge clk);
+    // a read may wait for a held write and then for its own retry
+    repeat (8) @(posedge clk);
     if (pending_row.size() != 0) begin
       $display("FAIL %0d reads never returned", pending_row.size());
       errors++;

@@ -35,3 +35,18 @@ unit-$(1): $(UNIT_TOP_BUILD)/$(1)/V$(1)_tb
 endef
 
 $(foreach test,$(UNIT_TOP_TESTS),$(eval $(call unit_top_rule,$(test))))
+
+# further runs of the notification bench: events handed over after their
+# runs, ring room freed only by notifications, a ring that stays full, and
+# the notification rate from one, two and four slices
+NOTIFY_MODES = "+mode=held" "+mode=room" "+mode=full" "+mode=rate +slices=1" "+mode=rate +slices=2" "+mode=rate +slices=4"
+
+.PHONY: unit-rfe_notify-modes
+unit-top: unit-rfe_notify-modes
+
+unit-rfe_notify-modes: $(UNIT_TOP_BUILD)/rfe_notify/Vrfe_notify_tb
+	@for args in $(NOTIFY_MODES); do \
+	  $< $$args $(UNIT_TOP_ARGS) > $(UNIT_TOP_BUILD)/rfe_notify/mode.log; \
+	  grep -E '^(PASS|FAIL|FIGURE)' $(UNIT_TOP_BUILD)/rfe_notify/mode.log; \
+	  grep -q '^PASS' $(UNIT_TOP_BUILD)/rfe_notify/mode.log || exit 1; \
+	done
