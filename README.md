@@ -4,7 +4,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 ![The top of run t26 after routing: four slices under the power mesh along the north edge, the table banks upright in the south strip](runs/rfe_top_route_3.png)
 
-The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb each hold cases of functional faults found at the top ports. The RTL now fixes the QN check of untagged opcodes, invalidation at the last FPDU of a Send with Invalidate, FPDUs shorter than a DDP header, the smallest ring (RING_SIZE 9), a posted `CONN_CMD` that no longer holds APB, `presetn` during a command, and the cost of a cache miss (eight entries). The notification path and the run builder of `rfe_place` are not yet fixed, so stalls, status and rates fail on five faults (an event that waits for a later message's runs, two waiting events per slice, an empty spilled piece, unjoined runs of a long RDMA Write, and the CRC verdict queue), and signoff/pending lists each with its figures.
+The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb hold cases of functional faults found at the top ports, and every case now passes but one: in the run rates, RDMA Writes of two 240-byte FPDUs each take 0.955 ingress beats per cycle with 404 stalled cycles inside segments, where 1.0 and none are stated, because staging is read only as fast as ingress writes it and a cycle lost at an FPDU boundary is never made up (listed in signoff/pending with its figures). Because that run fails, signoff measures neither coverage nor mutants on this RTL (listed).
 
 No layout of this RTL exists yet beyond a placement probe (run p27, +1.8 ps and 45% at placement). The layouts in runs/ were built from the RTL of commit e80927c and are kept as records. The best routed slice is s24: it ends detailed routing with no violation (its signoff DRC was not read) and passes LVS, equivalence, structure, crossings and the bench on its netlist, and misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst). The best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst). A new layout of both levels, its sign-off and B0 follow from this RTL.
 
@@ -19,7 +19,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
 | port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11, sign-off) |
 | clock skew across a slice boundary | 30 ps | 75 to 215 ps (t7, placement parasitics), listed |
-| utilization of `rfe_slice` | 48% | 48.7%: 17,799 um2 of cells and 7,022 um2 of SRAM in 50,948 um2 of core (s13, floorplan check run by hand on the routed slice); 44.1% in CI's slice at detailed placement, within its band of 38.7 to 44.4% |
+| utilization of `rfe_slice` | 48% | 48.7%: 17,799 um2 of cells and 7,022 um2 of SRAM in 50,948 um2 of core (s13, floorplan check run by hand on the routed slice); 47.19% in CI's slice at detailed placement on the current RTL, over its band of 38.7 to 44.4% (eight cache entries and deeper placement queues, listed) |
 | utilization of the top's own region | 56% | 17.7% (t6), 20.3% at detailed placement on CI's slice views (commit 31cf9ec); the upright table banks set the strip's height, see doc/design_review.rst (listed) |
 | channels between slices | at most 12 um | 0 um, abutted (channel check on the top's floorplan, commit 31cf9ec) |
 | SLVT share of cells | at most 25% at each level | 13.4% in the routed slice (s13); 6.4% in the routed top (t26) |
@@ -28,9 +28,9 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
 | spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed), 2.67% after the tree with 3% placed (s14); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
-| `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload; separate 64-byte RDMA Writes take only 0.17 to 0.28 beats per cycle and a long Write in 240-byte FPDUs 0.978 (bench run rates on this RTL, listed) |
-| coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b) |
-| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18, every module mutated, `rfe_crc32c` included, on the RTL of 2d5f414; not judged on the current RTL, since its runs stalls, status and rates fail (listed) |
+| `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload, for separate 64-byte RDMA Writes at host offset 0 and for long Writes in FPDUs of 146, 240 and 526 bytes; 0.955 for Writes of two 240-byte FPDUs each (bench run rates, RTL of 1f79d47, listed) |
+| coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b); not measured on the current RTL, since its run rates fails (listed) |
+| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18, every module mutated, `rfe_crc32c` included, on the RTL of 2d5f414; not judged on the current RTL, since its run rates fails (listed) |
 | cells, slice and top | about 26,000 and 15,000 planned | 94,121 logic cells in the slice (s13) and 69,034 at the top (t11), over the planned sizes (listed) |
 | B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); the slice's applied to the routed s11, whose detailed route did not finish; no B0 layout or layer comparison yet |
 
@@ -54,7 +54,7 @@ The project builds from its own checkout with the installed tools:
 ## Use
 
 ```
-make ci        # the checks that CI runs, and the project's test command (about an hour with coverage and mutants)
+make ci        # the checks that CI runs, and the project's test command (about 35 minutes with coverage and mutants)
 make model     # the Murphi models, outside CI
 make place     # both levels through placement (make rfe_slice-views writes the slice's views for the top)
 make gds       # both levels to GDS, the top on the views of the routed slice
