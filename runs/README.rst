@@ -719,3 +719,33 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - 22,673 um2 at placement, 45% (44% in run s24)
      - `slice placement 27 <rfe_slice_place_27.rst>`_
+   * - p28
+     - ``rfe_slice``
+     - placement only, on the notification and run builder fixes before the staging write buffer, the four-entry placement queues and the delayed error flag
+     - -39.9 placed (ideal clocks, placement parasitics)
+     - -0.72 placed
+     - not read
+     - not routed
+     - not run
+     - 23,062 um2 at global placement, 45%
+     - `slice route 12 <rfe_slice_route_12.rst>`_
+   * - s28
+     - ``rfe_slice``
+     - the full flow on the RTL of 1f79d47; global route reached, detailed route running at the end of the record
+     - -34.5 placed (``u_crc32c`` only), +23.7 after global route and its repairs
+     - 0 after global route
+     - +12.4 after global route (13,731 hold buffers after the tree)
+     - 0 at global route, 1,150,925 um
+     - not read
+     - 23,566 um2 at placement, 46%
+     - `slice route 12 <rfe_slice_route_12.rst>`_
+   * - t37
+     - ``rfe_top``
+     - top on s28's tree-stage views, RTL of 1f79d47, stopped in global route to free memory for s28's detailed route
+     - -77.3 after the tree's repair, at a notification clock gate enable
+     - not read
+     - -43.8 after the tree's repair
+     - extra iterations begun, not finished
+     - not run
+     - not read
+     - `slice route 12 <rfe_slice_route_12.rst>`_
