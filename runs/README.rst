@@ -731,12 +731,12 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - `slice route 12 <rfe_slice_route_12.rst>`_
    * - s28
      - ``rfe_slice``
-     - the full flow on the RTL of 1f79d47; global route reached, detailed route running at the end of the record
+     - the full flow on the RTL of 1f79d47; detailed route ends with 0 violations, routed slack not read
      - -34.5 placed (``u_crc32c`` only), +23.7 after global route and its repairs
      - 0 after global route
      - +12.4 after global route (13,731 hold buffers after the tree)
      - 0 at global route, 1,150,925 um
-     - not read
+     - 0 after detailed route
      - 23,566 um2 at placement, 46%
      - `slice route 12 <rfe_slice_route_12.rst>`_
    * - t37

@@ -88,8 +88,13 @@ The run was stopped there, because the slice's detailed route needs the
 machine's memory. The eight waiting events per slice, each with its own gate,
 are the new load on that path; the top is not laid out on this RTL.
 
+Detailed routing ran on eight threads, with about 42 GB in use, and its
+violation count fell over the optimization iterations as 59,163, 12,521,
+10,280, 866 and 68, then 22, 22 and 0 in its repair passes, about 115 minutes
+in all. Slack on the routed database was not read.
+
 Not run or not read
 -------------------
 
-Detailed routing and the later stages of s28, the slice's views from the
+Timing of the routed s28, its final stage and GDS, the slice's views from the
 routed database, the top's layout, sign-off at both levels and B0.

@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb hold cases of functional faults found at the top ports, and every case now passes but one: in the run rates, RDMA Writes of two 240-byte FPDUs each take 0.955 ingress beats per cycle with 404 stalled cycles inside segments, where 1.0 and none are stated, because staging is read only as fast as ingress writes it and a cycle lost at an FPDU boundary is never made up (listed in signoff/pending with its figures). Because that run fails, signoff measures neither coverage nor mutants on this RTL (listed).
 
-The slice of the current RTL (commit 1f79d47) is laid out through global routing in run s28: +23.7 ps of setup and +12.4 ps of hold at SS after its repairs, no overflow, 46% at placement (runs/rfe_slice_route_12.rst); its detailed route, views and sign-off are not finished. A top probe on s28's tree-stage views (t37) missed setup by 77.3 ps after the tree, at a clock gate enable of the new notification entries, and was stopped in global routing; the top is not laid out on this RTL. The layouts built from the RTL of commit e80927c are kept as records: the best routed slice is s24, which ends detailed routing with no violation and misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
+The slice of the current RTL (commit 1f79d47) is laid out through global routing in run s28: +23.7 ps of setup and +12.4 ps of hold at SS after its repairs, no overflow, 46% at placement, and detailed routing with 0 violations (runs/rfe_slice_route_12.rst); its routed timing, views and sign-off are not done. A top probe on s28's tree-stage views (t37) missed setup by 77.3 ps after the tree, at a clock gate enable of the new notification entries, and was stopped in global routing; the top is not laid out on this RTL. The layouts built from the RTL of commit e80927c are kept as records: the best routed slice is s24, which ends detailed routing with no violation and misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
 
 ## Targets
 
