@@ -271,7 +271,7 @@ An entry with a segment in flight is never evicted.
    * - 122
      - ``msn_known``
      - parser
-     - 0 after a spill, until the next queue 0 FPDU is parsed
+     - 0 after a segment that ends inside an FPDU, spilled or dropped after an error, or that holds a ULPDU_Length above 8,184, until the next queue 0 FPDU is parsed
    * - 123
      - ``perr``
      - parser and placement
