@@ -76,6 +76,11 @@ module rfe_notify (
     logic [15:0]  word_offset;
     logic [3:0]   queue_count;
     logic         push;
+    logic         land_valid;
+    logic [3:0]   land_qn;
+    logic [7:0]   land_need;
+    logic [96:0]  land_body;
+    logic [2:0]   land_kind;
     logic         pop;
     logic [7:0]   completed;
     logic [7:0]   completed_next;
@@ -102,14 +107,28 @@ module rfe_notify (
     word_t        word;
 
     assign push = evt_valid[s] & evt_ready[s];
+
+    // landing register
+    // evt_* crosses the strip from the farthest slice, so it lands in
+    // registers here and is written to the queue a cycle later. The data
+    // registers load every cycle, so no enable waits on the far slice.
+    // Kinds run from 1 to 4 and the slice ties bit 3 low, so that bit is
+    // not landed, since a register on it would have no timing arc.
+    always_ff @(posedge clk) begin
+      land_qn <= evt_data[s][122:119];
+      land_need <= evt_data[s][110:103];
+      land_body <= evt_data[s][102:6];
+      land_kind <= evt_data[s][2:0];
+    end
+
     assign eligible = held[rd_ptr] & due[rd_ptr];
     assign pop = eligible & !out_full;
 
     // judging a new event
-    // An event is written at its push and judged in the next cycle, from
-    // its registered run count against the completions counted so far. Its
-    // runs can have completed before it arrived, because the slice holds
-    // events back while this queue is full.
+    // An event is written a cycle after its push and judged in the next
+    // cycle, from its registered run count against the completions counted
+    // so far. Its runs can have completed before it arrived, because the
+    // slice holds events back while this queue is full.
     assign fresh_ahead = fresh_need - completed_next;
     assign fresh_behind = completed - fresh_need;
     assign fresh_open = !fresh_ahead[7];
@@ -148,38 +167,40 @@ module rfe_notify (
 
     // event run counts and ring lengths
     // An event of kind 2 or 3 with a length reports exactly one ring run.
-    assign length_set = evt_data[s][102:89] != 14'd0;
+    assign length_set = land_body[96:83] != 14'd0;
 
     for (genvar e = 0; e < EVENT_DEPTH; e++) begin : g_count
       logic count_gclk;
 
       rfe_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push & (wr_ptr == 3'(e))),
+        .enable    (land_valid & (wr_ptr == 3'(e))),
         .test_mode (test_mode),
         .gclk      (count_gclk)
       );
 
       always_ff @(posedge count_gclk) begin
-        need[e] <= evt_data[s][110:103];
-        ring[e] <= ((evt_data[s][3:0] == 4'd2) | (evt_data[s][3:0] == 4'd3)) & length_set;
-        ring_units[e] <= 10'((15'(evt_data[s][102:89]) + 15'd31) >> 5);
+        need[e] <= land_need;
+        ring[e] <= ((land_kind == 3'd2) | (land_kind == 3'd3)) & length_set;
+        ring_units[e] <= 10'((15'(land_body[96:83]) + 15'd31) >> 5);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (push) begin
-        fresh_need <= evt_data[s][110:103];
+      if (land_valid) begin
+        fresh_need <= land_need;
         fresh_slot <= wr_ptr;
       end
     end
 
     // queue, completions and judgements
+    // the ready counts the landed event, which the queue takes next
     // the room toward the west end is registered, counting the words
     // claimed up to this cycle and the read pointer as last seen, and a late
     // read pointer only understates it
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        land_valid <= 1'b0;
         wr_ptr <= '0;
         rd_ptr <= '0;
         queue_count <= '0;
@@ -200,11 +221,12 @@ module rfe_notify (
       end else begin
         logic [3:0] count_next;
         logic [2:0] out_next;
-        count_next = queue_count + {3'd0, push} - {3'd0, pop};
+        count_next = queue_count + {3'd0, land_valid} - {3'd0, pop};
         out_next = claimed + {2'd0, pop};
+        land_valid <= push;
         queue_count <= count_next;
-        evt_ready[s] <= count_next != 4'(EVENT_DEPTH);
-        if (push) begin
+        evt_ready[s] <= (count_next + {3'd0, push}) < 4'(EVENT_DEPTH);
+        if (land_valid) begin
           wr_ptr <= wr_ptr + 3'd1;
         end
         if (pop) begin
@@ -216,9 +238,9 @@ module rfe_notify (
           completed <= completed_next;
           completed_next <= completed_next + 8'd1;
         end
-        fresh <= push;
+        fresh <= land_valid;
         for (int e = 0; e < EVENT_DEPTH; e++) begin
-          if (push && wr_ptr == 3'(e)) begin
+          if (land_valid && wr_ptr == 3'(e)) begin
             held[e] <= 1'b1;
             due[e] <= 1'b0;
             entry_error[e] <= 1'b0;
@@ -289,15 +311,13 @@ module rfe_notify (
 
       rfe_clock_gate u_gate (
         .clk       (clk),
-        .enable    (push & (data_wr_ptr == 3'(e))),
+        .enable    (land_valid & (data_wr_ptr == 3'(e))),
         .test_mode (test_mode),
         .gclk      (entry_gclk)
       );
 
-      // kinds run from 1 to 4 and the slice ties bit 3 low, so that bit is
-      // not stored. a register on it would have no timing arc from the slice
       always_ff @(posedge entry_gclk) begin
-        entry <= '{qn: evt_data[s][122:119], body: evt_data[s][102:6], kind: {1'b0, evt_data[s][2:0]}};
+        entry <= '{qn: land_qn, body: land_body, kind: {1'b0, land_kind}};
       end
 
       assign queue[e] = entry;
@@ -314,7 +334,7 @@ module rfe_notify (
         data_out_wr <= '0;
       end else begin
         data_pop <= pop;
-        if (push) begin
+        if (land_valid) begin
           data_wr_ptr <= data_wr_ptr + 3'd1;
         end
         if (data_pop) begin
