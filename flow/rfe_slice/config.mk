@@ -140,4 +140,9 @@ export POST_DETAIL_ROUTE_TCL = $(RFE_ROOT)/flow/common/eco_hold.tcl
 export RFE_ECO_SDC = $(SDC_FILE)
 export RFE_ECO_HOLD_MARGIN = 6
 export RFE_ECO_BUFFER_DELAY = 11
+# setup misses left on the routed database are mended by threshold swaps
+# before the final report, within a margin of the SLVT share's limit
+export PRE_FINAL_REPORT_TCL = $(RFE_ROOT)/flow/common/eco_vt.tcl
+export RFE_ECO_VT_MARGIN = 5
+export RFE_ECO_VT_SLVT_LIMIT = 24
 export SKIP_REPORT_METRICS = 1

@@ -144,6 +144,8 @@ export POST_DETAIL_ROUTE_TCL = $(RFE_ROOT)/flow/common/eco_hold.tcl
 export RFE_ECO_SDC = $(SDC_FILE)
 export RFE_ECO_HOLD_MARGIN = 2
 export RFE_ECO_BUFFER_DELAY = 11
+export RFE_ECO_VT_MARGIN = 5
+export RFE_ECO_VT_SLVT_LIMIT = 24
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(RFE_TOP_FLOW)/pre_final_report.tcl

@@ -6,10 +6,11 @@ RFE_TOP_RESULTS = $(RFE_TOP_WORK)/results/asap7/rfe_top/base
 RFE_TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # the flow makes some files as a side effect of others, so it runs one job at a time
+RFE_TOP_CORES ?= 8
 RFE_TOP_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rfe_top/config.mk \
   WORK_HOME=$(RFE_TOP_WORK) \
-  NUM_CORES=4 \
+  NUM_CORES=$(RFE_TOP_CORES) \
   DONT_USE_CELLS='$(RFE_TOP_DONT_USE)'
 
 .PHONY: rfe_top-netlist rfe_top-synth rfe_top-floorplan rfe_top-place rfe_top-cts rfe_top-route rfe_top-final rfe_top-clean
