@@ -29,6 +29,10 @@ empty_piece_ARGS = +test=empty_piece
 verdicts_ARGS = +test=verdicts +seed=8
 long_write_ARGS = +test=long_write +size=124
 
+# messages of two 240-byte FPDUs in separate places, through a model of the write port
+PLACE_RUNS += two_fpdu
+two_fpdu_ARGS = +test=two_fpdu +size=220
+
 # Sends and long Writes while the notification path holds events back
 PLACE_RUNS += held_events
 held_events_ARGS = +test=held_events

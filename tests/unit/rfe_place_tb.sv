@@ -878,6 +878,42 @@ module rfe_place_tb;
 
   logic pass_end_ok = 1'b0;
 
+  // The write port's input as seen at plc_*: two entries, a ready that leaves a flop,
+  // one beat taken a cycle, and one cycle without a take after the last beat of a run
+  // whose host offset and length need one W beat more than it has beats.
+  bit  port_model = 0;
+  int  port_count = 0;
+  bit  port_tail = 0;
+  bit  port_extra [$];
+  longint unsigned port_addr = 0;
+  int  port_len = 0;
+
+  function automatic void port_step();
+    int count_next;
+    bit pop;
+    count_next = port_count;
+    if (plc_valid && plc_ready) begin
+      if (plc_first) begin
+        port_addr = plc_addr;
+        port_len = int'(plc_len);
+      end
+      port_extra.push_back(plc_last && (((int'(port_addr % 32) + port_len + 31) / 32) > ((port_len + 31) / 32)));
+      count_next++;
+    end
+    pop = 0;
+    if (port_tail) begin
+      port_tail = 0;
+    end else if (port_count != 0) begin
+      pop = 1;
+      port_tail = port_extra.pop_front();
+    end
+    if (pop) begin
+      count_next--;
+    end
+    port_count = count_next;
+    plc_ready <= (count_next != 2);
+  endfunction
+
   int stretch = 0;
   int plc_left = 0;
   int evt_left = 0;
@@ -906,7 +942,9 @@ module rfe_place_tb;
         end
       end
       lkq_ready <= ($urandom_range(0, 99) < lkq_ready_percent);
-      if (stretch == 0) begin
+      if (port_model) begin
+        port_step();
+      end else if (stretch == 0) begin
         plc_ready <= ($urandom_range(0, 99) < plc_ready_percent);
         evt_ready <= ($urandom_range(0, 99) < evt_ready_percent) && (!evt_hold || (cycle % 350) >= 300);
       end else begin
@@ -1494,6 +1532,24 @@ module rfe_place_tb;
     end
   endtask
 
+  // RDMA Writes of two FPDUs each, every one in its own place, drained through a model
+  // of the write port, so that some runs end with an extra W beat
+  task automatic test_two_fpdu();
+    Conn k;
+    longint unsigned to;
+    port_model = 1;
+    short_passes = 0;
+    k = conns[2];
+    to = 64'h2000;
+    for (int message = 0; message < 200; message++) begin
+      add_write(k, 5, to, 2 * payload_size, payload_size, -1);
+      to += longint'(2 * payload_size + 64);
+    end
+    while (k.sent < k.stream.size()) begin
+      send_upto(k, 8192);
+    end
+  endtask
+
   // runs of 20- and 24-byte FPDUs, so that three headers can wait on one row
   task automatic test_short();
     lkq_ready_percent = 80;
@@ -1555,6 +1611,8 @@ module rfe_place_tb;
       test_verdicts();
     end else if (test == "long_write") begin
       test_long_write();
+    end else if (test == "two_fpdu") begin
+      test_two_fpdu();
     end else begin
       fail({"no test ", test});
     end
@@ -1582,7 +1640,7 @@ module rfe_place_tb;
     if (test == "long_write" && early_releases != 0) begin
       fail($sformatf("%0d runs left before the next FPDU of their Write in the same segment", early_releases));
     end
-    if ((test.substr(0, 9) == "throughput" || test == "long_write") && in_segment_stalls != 0) begin
+    if ((test.substr(0, 9) == "throughput" || test == "long_write" || test == "two_fpdu") && in_segment_stalls != 0) begin
       fail($sformatf("%0d cycles of back pressure inside segments", in_segment_stalls));
     end
     $display("segments %0d, passes %0d, lookups %0d, events %0d, drop runs %0d, spill pieces %0d, joined runs %0d (up to %0d FPDUs)",
