@@ -596,6 +596,14 @@ would allow. Four slices then carry 1.42 G messages/s, 725 Gb/s of FPDUs and
 499 Gb/s of payload. An even share of 800 Gb/s of such FPDUs asks 391 M/s of
 each slice, so this case binds.
 
+The write port takes no placement beat in the cycle in which it sends the
+extra W beat of an unaligned run. ``rfe_place`` holds up to two beats behind
+its output register and stops only while both are held, so that cycle is made
+up at the next cycle in which its engine forms no beat, such as the one in
+which an extent of a joined run ends short of a full beat. Messages of two
+240-byte FPDUs (15 ingress beats and 14 or 15 W beats each) thus keep one
+ingress beat per cycle.
+
 Notifications
 ~~~~~~~~~~~~~
 

@@ -198,6 +198,17 @@ module rfe_place #(
     logic         shared;
   } grp_t;
 
+  typedef struct packed {
+    logic          first;
+    logic          last;
+    logic [1:0]    kind;
+    logic [63:0]   addr;
+    logic [13:0]   len;
+    logic [4:0]    lookups;
+    logic [255:0]  data;
+    logic [5:0]    bytes;
+  } beat_t;
+
   localparam int DW = $clog2(DSC_DEPTH);
   localparam int LW = $clog2(LK_DEPTH);
   // A verdict arrives for an FPDU end in the end queue or for one still in the six
@@ -2159,57 +2170,78 @@ module rfe_place #(
     hdr_lookups <= e2_lookups;
   end
 
-  // placement port, output register and skid entry
+  // placement port, output register and a skid queue of two entries
+  // The engine runs on while one beat waits in the skid queue and stops only once both
+  // entries are full. A write port that takes an extra W beat at the end of an
+  // unaligned run then costs no engine cycle when a bubble of the engine follows
+  // within the next run, as the short last chunk of an extent does.
 
+  beat_t         beat;
+  beat_t         skid_mem [2];
+  beat_t         plc_next;
   logic          skid_valid;
-  logic          skid_first;
-  logic          skid_last;
-  logic [1:0]    skid_kind;
-  logic [63:0]   skid_addr;
-  logic [13:0]   skid_len;
-  logic [4:0]    skid_lookups;
-  logic [255:0]  skid_data;
-  logic [5:0]    skid_bytes;
+  logic          skid_full;
+  logic          skid_head;
+  logic          skid_tail;
+  logic [1:0]    skid_count;
+  logic [1:0]    skid_count_next;
+  logic          skid_push;
+  logic          skid_pop;
   logic          beat_push;
   logic          plc_load;
-  logic          skid_gclk;
   logic          plc_gclk;
 
-  assign stall = skid_valid;
+  assign beat = '{first: beat_first, last: beat_last, kind: beat_kind, addr: beat_addr, len: beat_len,
+                  lookups: beat_lookups, data: beat_data, bytes: beat_bytes};
+
+  assign stall = skid_full;
   assign beat_push = beat_valid && !stall;
   assign plc_load = !plc_valid || plc_ready;
+  assign skid_count = {skid_full, skid_valid && !skid_full};
+  assign skid_tail = skid_head ^ skid_count[0];
+  assign skid_pop = plc_load && skid_valid;
+  assign skid_push = beat_push && !(plc_load && !skid_valid);
+  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plc_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_full <= 1'b0;
+      skid_head <= 1'b0;
     end else begin
       if (plc_load) begin
         plc_valid <= skid_valid || beat_push;
-        skid_valid <= 1'b0;
-      end else if (beat_push) begin
-        skid_valid <= 1'b1;
+      end
+      skid_valid <= (skid_count_next != 2'd0);
+      skid_full <= (skid_count_next == 2'd2);
+      if (skid_pop) begin
+        skid_head <= !skid_head;
       end
     end
   end
 
-  rfe_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (beat_push),
-    .test_mode (test_mode),
-    .gclk      (skid_gclk)
-  );
+  // the tail entry takes every beat pushed, and only skid_push makes it part of the queue
+  for (genvar i = 0; i < 2; i++) begin : g_skid
+    logic gclk;
 
-  always_ff @(posedge skid_gclk) begin
-    skid_first <= beat_first;
-    skid_last <= beat_last;
-    skid_kind <= beat_kind;
-    skid_addr <= beat_addr;
-    skid_len <= beat_len;
-    skid_lookups <= beat_lookups;
-    skid_data <= beat_data;
-    skid_bytes <= beat_bytes;
+    rfe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (beat_push && (skid_tail == 1'(i))),
+      .test_mode (test_mode),
+      .gclk      (gclk)
+    );
+
+    beat_t entry_q;
+
+    always_ff @(posedge gclk) begin
+      entry_q <= beat;
+    end
+
+    assign skid_mem[i] = entry_q;
   end
+
+  assign plc_next = skid_valid ? skid_mem[skid_head] : beat;
 
   // plc_ready only opens this gate, so the pin drives no data select
   rfe_clock_gate u_plc_gate (
@@ -2220,25 +2252,14 @@ module rfe_place #(
   );
 
   always_ff @(posedge plc_gclk) begin
-    if (skid_valid) begin
-      plc_first <= skid_first;
-      plc_last <= skid_last;
-      plc_kind <= skid_kind;
-      plc_addr <= skid_addr;
-      plc_len <= skid_len;
-      plc_lookups <= (skid_first && (skid_kind != 2'd1)) ? skid_lookups : 5'd0;
-      plc_data <= skid_data;
-      plc_bytes <= skid_bytes;
-    end else begin
-      plc_first <= beat_first;
-      plc_last <= beat_last;
-      plc_kind <= beat_kind;
-      plc_addr <= beat_addr;
-      plc_len <= beat_len;
-      plc_lookups <= (beat_first && (beat_kind != 2'd1)) ? beat_lookups : 5'd0;
-      plc_data <= beat_data;
-      plc_bytes <= beat_bytes;
-    end
+    plc_first <= plc_next.first;
+    plc_last <= plc_next.last;
+    plc_kind <= plc_next.kind;
+    plc_addr <= plc_next.addr;
+    plc_len <= plc_next.len;
+    plc_lookups <= (plc_next.first && (plc_next.kind != 2'd1)) ? plc_next.lookups : 5'd0;
+    plc_data <= plc_next.data;
+    plc_bytes <= plc_next.bytes;
   end
 
   // plc_ready reaches only this gate's enable. as a register enable it started
