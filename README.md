@@ -4,9 +4,9 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 ![The top of run t26 after routing: four slices under the power mesh along the north edge, the table banks upright in the south strip](runs/rfe_top_route_3.png)
 
-The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb hold cases of functional faults found at the top ports, and every case now passes but one: in the run rates, RDMA Writes of two 240-byte FPDUs each take 0.955 ingress beats per cycle with 404 stalled cycles inside segments, where 1.0 and none are stated, because staging is read only as fast as ingress writes it and a cycle lost at an FPDU boundary is never made up (listed in signoff/pending with its figures). Because that run fails, signoff measures neither coverage nor mutants on this RTL (listed).
+The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb hold cases of functional faults found at the top ports, and every case passes from commit 68ee90e, where `rfe_place` gained a second skid entry at its output so that RDMA Writes of two 240-byte FPDUs each keep one ingress beat per cycle. Signoff has not yet measured coverage or mutants on this RTL (listed).
 
-The slice of the current RTL (commit 1f79d47) is laid out through global routing in run s28: +23.7 ps of setup and +12.4 ps of hold at SS after its repairs, no overflow, 46% at placement, and detailed routing with 0 violations (runs/rfe_slice_route_12.rst); its routed timing, views and sign-off are not done. A top probe on s28's tree-stage views (t37) missed setup by 77.3 ps after the tree, at a clock gate enable of the new notification entries, and was stopped in global routing; the top is not laid out on this RTL. The layouts built from the RTL of commit e80927c are kept as records: the best routed slice is s24, which ends detailed routing with no violation and misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
+The slice of the RTL of commit 1f79d47, which lacks only the second skid entry of `rfe_place`, is laid out through global routing in run s28: +23.7 ps of setup and +12.4 ps of hold at SS after its repairs, no overflow, 46% at placement, and detailed routing with 0 violations (runs/rfe_slice_route_12.rst); its routed timing, views and sign-off are not done. A top probe on s28's tree-stage views (t37) missed setup by 77.3 ps after the tree, at a clock gate enable of the new notification entries, and was stopped in global routing; the top is not laid out on this RTL. The layouts built from the RTL of commit e80927c are kept as records: the best routed slice is s24, which ends detailed routing with no violation and misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
 
 ## Targets
 
@@ -28,9 +28,9 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | outline | about 3.5 to 1 | slice 261.36 x 198.72 um, die 1,046.304 x 296.730 um, 3.53 to 1 (t11), goals in signoff/ from RTL freeze |
 | spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed), 2.67% after the tree with 3% placed (s14); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
-| `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload, for separate 64-byte RDMA Writes at host offset 0 and for long Writes in FPDUs of 146, 240 and 526 bytes; 0.955 for Writes of two 240-byte FPDUs each (bench run rates, RTL of 1f79d47, listed) |
-| coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b); not measured on the current RTL, since its run rates fails (listed) |
-| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18, every module mutated, `rfe_crc32c` included, on the RTL of 2d5f414; not judged on the current RTL, since its run rates fails (listed) |
+| `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload, and in the bench run rates for separate 64-byte RDMA Writes at host offset 0, for long Writes in FPDUs of 146, 240 and 526 bytes and for Writes of two 240-byte FPDUs each (RTL of 68ee90e) |
+| coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b); not measured on the current RTL (listed) |
+| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18, every module mutated, `rfe_crc32c` included, on the RTL of 2d5f414; not judged on the current RTL (listed) |
 | cells, slice and top | about 26,000 and 15,000 planned | 94,121 logic cells in the slice (s13) and 69,034 at the top (t11), over the planned sizes (listed) |
 | B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); the slice's applied to the routed s11, whose detailed route did not finish; no B0 layout or layer comparison yet |
 
