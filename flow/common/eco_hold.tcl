@@ -105,6 +105,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# nets beside the new cells
+# run s28 stopped the same way on a D pin of an untouched net
+# (u_ingress/ig_data[196]), so the signal nets of every cell within 2 um of
+# a new cell are routed again as well
+set near [expr {round(2.0 * $dbu)}]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
+      [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  foreach area $boxes {
+    lassign $area ax0 ay0 ax1 ay1
+    if {$x1 >= $ax0 && $x0 <= $ax1 && $y1 >= $ay0 && $y0 <= $ay1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend changed_nets [$net getName]
+        }
+      }
+      break
+    }
+  }
+}
+puts "eco_hold: $neighbours cells lie within 2 um of a new cell"
+
 # route the nets that changed
 foreach name [lsort -unique $changed_nets] {
   set net [$block findNet $name]

@@ -3,9 +3,9 @@
 # of run s28 missed setup by 45 ps in the CRC tracker where its global routes
 # had met it. a cell of another threshold flavour has the same footprint and
 # pins, so a swap keeps every wire. each round swaps the combinational cells
-# of the paths that miss one flavour faster (RVT to LVT, LVT to SLVT), while
-# the share of SLVT cells stays under the limit. flops, and cells that also
-# lie on a path within 15 ps of its hold limit, keep their flavour
+# and launching flops of the paths that miss one flavour faster (RVT to LVT,
+# LVT to SLVT), while the share of SLVT cells stays under the limit. cells
+# that also lie on a path within 10 ps of its hold limit keep their flavour
 set eco_dir $::env(RESULTS_DIR)/eco_vt
 file mkdir $eco_dir
 file delete $eco_dir/swaps.tcl

@@ -7,7 +7,7 @@ set eco_dir $::env(RESULTS_DIR)/eco_vt
 file mkdir $eco_dir
 set margin $::env(RFE_ECO_VT_MARGIN)
 set slvt_limit $::env(RFE_ECO_VT_SLVT_LIMIT)
-set hold_margin 15
+set hold_margin 10
 
 set ::clock_tree_built 1
 source $::env(RFE_ECO_SDC)
@@ -46,26 +46,46 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 
   # cells on the failing paths
+  # the paths' pins are read before any other query, which would free them.
+  # a path's points begin with its launch clock's tree, which is left alone
+  set pin_names {}
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set data 0
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property $point pin]]
+      if {$data} {
+        lappend pin_names $name
+      } elseif {$name eq $start} {
+        set data 1
+      }
+    }
+  }
   set cells [dict create]
   set kept [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst [$pin instance]
-      set name [get_full_name $inst]
-      set master [get_property $inst ref_name]
-      if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
-        continue
-      }
-      # a cell that also lies on a short path keeps its flavour
-      set hold [get_property $pin slack_min]
-      if {![string is double -strict $hold] || $hold < $hold_margin} {
-        dict set kept $name 1
-        continue
-      }
-      if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
-        dict set cells $name [list $base $flavour]
-      }
+  foreach pin_name [lsort -unique $pin_names] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {[regexp {^(ICG|DHL|DLL)} $master]} {
+      continue
+    }
+    # a flop is swapped for its clock to output delay, from its output pin
+    if {[regexp {^(DFF|SDF)} $master] && [get_property $pin direction] ne "output"} {
+      continue
+    }
+    # a cell that also lies on a short path keeps its flavour
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold < $hold_margin} {
+      dict set kept $name 1
+      continue
+    }
+    if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour]} {
+      dict set cells $name [list $base $flavour]
     }
   }
 
