@@ -1647,12 +1647,26 @@ module rfe_top_tb;
     end
   endtask
 
+  // an FPDU cut across two segments right after its connection is
+  // configured. The second segment waits until the first has left the slice's
+  // front stages, so it starts from the framing state written back at the cut.
+  // Its payload comes from a generator of its own, to leave the test's draws as
+  // they were.
+  task automatic spill_after_configure(rfe_conn item, rfe_random bytes);
+    item.stream.add(item.send(64, bytes, 1));
+    queue_segment(item.stream.cut(40));
+    wait_sent(item.stream.slice);
+    clocks(16);
+    queue_segment(item.stream.cut_all());
+  endtask
+
   // context cache: more connections than entries, back-to-back segments
   task automatic test_context();
     rfe_conn many[$];
     rfe_conn hot;
     rfe_conn hot_more[3];
     rfe_fpdu fpdus[$];
+    rfe_random spill_bytes = new(seed + 1000);
 
     bring_up();
     for (int s = 0; s < 4; s++) setup_ring(s, 64'h0000_0050_0000_0000 + 64'h0100_0000 * s, 15);
@@ -1662,11 +1676,13 @@ module rfe_top_tb;
     for (int s = 2; s < 4; s++) begin
       for (int c = 0; c < 12; c++) many.push_back(open_conn(s, 20 + 7 * c, 1, 1));
     end
+    step("each connection configured, then at once an FPDU cut across two segments");
     for (int s = 0; s < 4; s++) begin
       foreach (conns[s][c]) begin
         give_region(conns[s][c], 64 * s + c, 64'h0000_0600_0000_0000 + 64'h0010_0000 * (16 * s + c) +
                     64'(random.range(0, 4000)), 32'h0008_0000, 1'b1);
         configure_conn(conns[s][c]);
+        spill_after_configure(conns[s][c], spill_bytes);
       end
     end
     wait_upd();
