@@ -3050,6 +3050,13 @@ module rfe_top_tb;
     return whole_segment(item, fpdus);
   endfunction
 
+  // beats taken at ingress and on the write ports, and B responses, so far
+  function automatic int port_activity();
+    int total = 0;
+    for (int p = 0; p < 4; p++) total += beats_accepted[p] + w_beats[p] + bursts_done[p];
+    return total;
+  endfunction
+
   function automatic void expect_status(int s, int from, bit [2:0] status);
     for (int i = from; i < model.expected[s].size(); i++) model.expected[s][i].data[0][21:19] = status;
   endfunction
@@ -3385,6 +3392,31 @@ module rfe_top_tb;
         drain(10000);
         b_fail[0] = 0;
         b_fail[2] = 0;
+
+        // the notification port is held until ingress and the write ports
+        // have gone quiet, so the events that find the notification path
+        // full reach it only after their runs have failed. Rounds of twenty
+        // give those late events different run counts.
+        step("error responses to rounds of twenty Sends on each slice while the notification port is held");
+        for (int s = 1; s < 4; s += 2) configure_conn(open_conn(s, 45, 1, 1));
+        for (int s = 0; s < 4; s++) b_fail[s] = 1;
+        for (int round = 0; round < 3; round++) begin
+          ntf_hold = 1;
+          for (int s = 0; s < 4; s++) begin
+            from = model.expected[s].size();
+            repeat (20) queue_segment(one_fpdu(conns[s][0], send_of(conns[s][0], 40)));
+            expect_status(s, from, 3'd6);
+          end
+          for (int waited = 0, quiet = 0, seen = -1; quiet < 100 && waited < 5000; waited++) begin
+            quiet = (port_activity() == seen) ? quiet + 1 : 0;
+            seen = port_activity();
+            clocks(1);
+          end
+          ntf_hold = 0;
+          for (int s = 0; s < 4; s++) wait_notified(s, 0, 200);
+        end
+        for (int s = 0; s < 4; s++) b_fail[s] = 0;
+
         neighbor_traffic(conns[0][0]);
         neighbor_traffic(conns[2][0]);
       end
