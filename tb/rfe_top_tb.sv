@@ -2321,6 +2321,26 @@ module rfe_top_tb;
       queue_segment(whole_segment(conns[1][0], fpdus));
     end
     drain(10000);
+
+    // each FPDU of a joined run differs in length from the one before, so it
+    // starts a group of extents, and the held write ports let the groups fill
+    step("RDMA Writes of FPDUs of changing lengths behind held write ports");
+    for (int s = 0; s < 4; s++) begin
+      int unsigned sizes[7] = '{100, 132, 84, 160, 116, 68, 148};
+      host_hold[s] = 1;
+      for (int message = 0; message < 2; message++) begin
+        fpdus.delete();
+        for (int k = 0; k < 30; k++) fpdus.push_back(write_sized(conns[s][0], sizes[(k + message) % 7], k == 29));
+        queue_segment(whole_segment(conns[s][0], fpdus));
+      end
+    end
+    for (int waited = 0, quiet = 0, seen = -1; quiet < 100 && waited < 5000; waited++) begin
+      quiet = (port_activity() == seen) ? quiet + 1 : 0;
+      seen = port_activity();
+      clocks(1);
+    end
+    for (int s = 0; s < 4; s++) host_hold[s] = 0;
+    drain(10000);
     compare_images();
     check_sticky();
   endtask
