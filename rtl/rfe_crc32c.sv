@@ -567,9 +567,6 @@ module rfe_crc32c (
   logic [2:0]   t_wbcount;
   logic         t_defer;
   logic [4:0]   t_defer_k;
-  logic [1:0]   t_defer_fstate;
-  logic [13:0]  t_defer_remain;
-  logic [13:0]  t_defer_pos;
   logic [3:0]   t_defer_entry;
   logic         t_defer_crc;
 
@@ -696,6 +693,24 @@ module rfe_crc32c (
   assign rem_next_lt = flags[5];
   assign rem_next_eq = flags[6];
 
+  // the table and the length byte are looked up at the index of each source
+  // of the pass state, the context for a first pass and the tracker for a
+  // continued FPDU, so that the source select acts on the results and not on
+  // the index of a 32-entry lookup
+  logic         direct;
+  logic [4:0]   q_index;
+  logic [4:0]   t_index;
+  logic [29:0]  look_q;
+  logic [29:0]  look_t;
+  logic [29:0]  look;
+
+  assign direct = load && !q_chain;
+  assign q_index = (q_fstate == 2'd2) ? q_remain[4:0] : 5'd0;
+  assign t_index = (t_fstate == 2'd2) ? t_remain[4:0] : 5'd0;
+  assign look_q = {q_tab_nx[q_index], q_tab_nr[q_index], q_tab_rep[q_index], q_tab_bad[q_index], q_bytes[q_index]};
+  assign look_t = {q_tab_nx[t_index], q_tab_nr[t_index], q_tab_rep[t_index], q_tab_bad[t_index], q_bytes[t_index]};
+  assign look = direct ? look_q : look_t;
+
   // end of the open FPDU
   assign end_here = st2 && rem_le;
   assign e_idx = rem6 - 6'd1;
@@ -706,7 +721,7 @@ module rfe_crc32c (
   assign start_hi = (st0 && (nm != 6'd0)) || (st2 && rem_lt);
   assign si = st2 ? rem6 : 6'd0;
   assign s_lane = lane_of(si, s_mlo, s_mcnt);
-  assign hi_byte = t_rep ? t_rep_hi : q_bytes[si[4:0]];
+  assign hi_byte = t_rep ? t_rep_hi : look[7:0];
   assign len_ok = (st1 && (nm != 6'd0)) || (start_hi && (st2 ? rem_next_lt : (nm > 6'd1)));
   assign len_half = start_hi && (st2 ? rem_next_eq : (nm == 6'd1));
 
@@ -716,9 +731,6 @@ module rfe_crc32c (
   // (length + 9) rounded down to a multiple of 4, so the remainder after this
   // pass is 4 * (length[13:2] + 2 + carry) + i - nm, formed for every lane in
   // the length stage so that the loop only selects
-  logic [4:0]   tab_index;
-
-  assign tab_index = st2 ? rem6[4:0] : 5'd0;
 
   always_comb begin
     if (st1) begin
@@ -732,10 +744,10 @@ module rfe_crc32c (
       sel_rep = t_rep_rep;
       sel_bad = t_sel_bad;
     end else begin
-      sel_nx = q_tab_nx[tab_index];
-      sel_nr = q_tab_nr[tab_index];
-      sel_rep = q_tab_rep[tab_index];
-      sel_bad = q_tab_bad[tab_index];
+      sel_nx = look[29:16];
+      sel_nr = look[15:10];
+      sel_rep = look[9];
+      sel_bad = look[8];
     end
   end
 
@@ -949,9 +961,6 @@ module rfe_crc32c (
     t_r_last <= s_last;
     t_r_mend <= s_mend;
     t_defer_k <= 5'(6'd32 - s_count);
-    t_defer_fstate <= nx_fstate;
-    t_defer_remain <= nx_remain;
-    t_defer_pos <= nx_posb;
     t_defer_entry <= s_entry;
     t_defer_crc <= cur_crc;
   end
@@ -1019,9 +1028,6 @@ module rfe_crc32c (
   logic         m_wb_defer;
   logic         m_wb_update;
   logic [4:0]   m_wb_k;
-  logic [1:0]   m_wb_fstate;
-  logic [13:0]  m_wb_remain;
-  logic [13:0]  m_wb_pos;
   logic [3:0]   m_entry;
   logic         m_crc;
   logic         m_init;
@@ -1076,9 +1082,6 @@ module rfe_crc32c (
       m_wb_defer <= 1'b0;
       m_wb_update <= !drop_seg;
       m_wb_k <= 5'(6'd32 - s_count);
-      m_wb_fstate <= drop_seg ? cur_fstate : nx_fstate;
-      m_wb_remain <= drop_seg ? cur_remain : nx_remain;
-      m_wb_pos <= drop_seg ? cur_posb : nx_posb;
       m_entry <= s_entry;
       m_crc <= cur_crc;
       m_init <= pass_last && !drop_seg && !wb_type_a && !wb_type_b;
@@ -1094,9 +1097,6 @@ module rfe_crc32c (
       m_wb_defer <= 1'b1;
       m_wb_update <= 1'b1;
       m_wb_k <= t_defer_k;
-      m_wb_fstate <= t_defer_fstate;
-      m_wb_remain <= t_defer_remain;
-      m_wb_pos <= t_defer_pos;
       m_entry <= t_defer_entry;
       m_crc <= t_defer_crc;
       m_init <= 1'b0;
@@ -1212,9 +1212,13 @@ module rfe_crc32c (
     c_wb_defer <= m_wb_defer;
     c_wb_update <= m_wb_update;
     c_wb_k <= m_wb_k;
-    c_wb_fstate <= m_wb_fstate;
-    c_wb_remain <= m_wb_remain;
-    c_wb_pos <= m_wb_pos;
+    // the tracker state written back is read from its own registers a
+    // cycle after the pass, or after the bubble of a deferred write-back,
+    // when no later pass has moved it yet, which keeps the tracker loop's
+    // next state to one load
+    c_wb_fstate <= t_fstate;
+    c_wb_remain <= t_remain;
+    c_wb_pos <= t_posb;
     c_entry <= m_entry;
     c_crc <= m_crc;
     c_init <= m_init;
