@@ -12,7 +12,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # whole-die straps over the slices and banks
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 is the only horizontal signal layer over a table bank, so its straps
+# are half as dense as M7's to leave the crossbar's nets room to cross the
+# banks (599 M6 overflows above bank 2 with both at 5.4 um, run t38)
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M5 M6}
 
