@@ -749,3 +749,33 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `slice route 12 <rfe_slice_route_12.rst>`_
+   * - s29
+     - ``rfe_slice``
+     - the full flow on the RTL of 0d9753e to detailed routing with 0 violations; the hold round's route stopped by the end of the session, no final database
+     - -61.3 after global route and its repairs, -118.5 routed and extracted (``u_crc32c`` only)
+     - not read
+     - +2.87 routed and extracted
+     - 0 at global route
+     - 0 after detailed route
+     - not read
+     - `slice route 13 <rfe_slice_route_13.rst>`_
+   * - t38
+     - ``rfe_top``
+     - top on s28's tree-stage views, RTL of 0d9753e, stopped in the design rule repair after global routing
+     - -56.4 after the tree's repair, at ``u_write_port0.dma_awaddr[46]``
+     - -29.6 after the tree's repair
+     - -51.8 after the tree's repair, with its 15 ps margin, at ``u_table_update.wr_entry[100]``
+     - 609 at global route, 599 on M6 above bank 2
+     - not run
+     - not read
+     - `slice route 13 <rfe_slice_route_13.rst>`_
+   * - s30
+     - ``rfe_slice``
+     - the full flow on the RTL of 33123a3 to GDS, the final database without the hold round (its route ran out of memory); views written
+     - -2.7 after global route and its repairs, -44.2 routed and extracted, -7.1 at sign-off after threshold swaps (signoff --only timing)
+     - -0.012 at sign-off
+     - -9.7 at FF at sign-off (61 endpoints)
+     - 0 at global route, 1,162,448 um
+     - 0 after detailed route
+     - 26,905 um2 with the SRAMs, 53% of the core (final)
+     - `slice route 13 <rfe_slice_route_13.rst>`_

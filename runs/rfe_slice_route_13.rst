@@ -206,3 +206,92 @@ signal layer, since M4 and M5 are the bank's own. The top grid's M6 straps
 now stand every 10.8 um instead of 5.4 um (commit 8d38bfe). The drop at the
 slices with the denser grid was 0.50% and 0.64% (t29), against 2.5%. t38
 was stopped in the design rule repair after global routing.
+
+s30 was then routed on 8 threads. The router's first pass left 58,293
+violations and its ninth none, after 107 minutes (s29 took 96), with the
+same peak of about 47 GB. A first start
+with glibc's arenas capped at four (``MALLOC_ARENA_MAX=4``) kept the same
+memory for the same progress and ran at half the speed, so it was stopped
+and started again without the cap. The hold round's search on the extracted
+routes read:
+
+::
+
+    worst slack min -4.16
+    worst slack max -44.21
+    u_crc32c/q_last_byte[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1286.82 1331.03  -44.21 (VIOLATED)
+    u_crc32c/t_remain[6]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1260.11 1297.09  -36.98 (VIOLATED)
+    u_crc32c/c_end_term[29]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1245.81 1279.83  -34.02 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed and extracted, SS, before the hold round
+     - s29
+     - s30
+   * - setup WNS
+     - -118.5 ps
+     - -44.2 ps
+   * - hold WNS
+     - +2.9 ps
+     - -4.2 ps
+   * - detailed route violations
+     - 0
+     - 0
+
+The tracker still holds every failing endpoint, but the loss from global
+to detailed routing fell from 57 ps to 42 ps and the worst miss by 74 ps.
+The round put 27 hold buffers on load pins under its 6 ps margin (all but
+one at staging SRAM data inputs, worst ``wd_in[98]`` at -4.2 ps) and 56
+strong buffers on nets over the slew limit, and routed again the nets of
+4,904 cells within 2 um of a new cell. Its process had to be a new session
+on ``5_2_route_drt.odb``: the router's own process kept about 44 GB after
+its last pass, so the round's second route could not run beside it. In the
+new session the round's route left 33,414 violations after its first pass
+and was killed for memory at 47.1 GB in its second, since it routes again
+every net on a scan enable pin and the nets of 4,904 neighbouring cells,
+nearly a full route. The final stages therefore ran on
+``5_2_route_drt.odb`` without the round, so s30's final database keeps the
+hold and slew misses that the round would have mended.
+
+Before the final report the threshold swaps (``eco_vt.tcl``) made 535
+swaps in eight rounds on the extracted routes, and the flow's own report
+after them read -7.1 ps at ``t_remain[6]``. ``signoff run --only timing``
+on s30's final database then read:
+
+::
+
+    fail setup/func/SS: -0.007132 ns (at least 0), u_crc32c/t_fstate[0]$_SDFFE_PN0P_/QN to u_crc32c/t_remain[6]$_SDFFE_PN0P_/D; 2 of 45391 endpoints miss, by 0.01196 ns in all
+    fail hold/func/FF: -0.009684 ns (at least 0), lkr_addr[60] to lkr_addr_q[60]$_DFF_P_/D; 61 of 45391 endpoints miss, by 0.1623 ns in all
+    fail slew/func/SS: 481 pins over; worst u_ddp_parse/_2863_/A2 0.5175 ns (at most 0.32)
+    fail slew/func/TT: 81.436 ps (at most 60), spare_200_flop/CLK; 1 of 21332 pins over
+    fail pending/port_skew/*: nothing fails under the pending row rfe_slice:clocks:port_skew/*: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, timing checks
+     - s24
+     - s30
+   * - setup at SS
+     - -150.8 ps, 168 endpoints
+     - -7.1 ps, 2 endpoints
+   * - hold
+     - -13.4 ps at SS, 4 endpoints
+     - -9.7 ps at FF, 61 endpoints
+   * - pins over the slew limit at SS
+     - 440 to 561
+     - 481
+   * - port skew
+     - 59.0 ps against 47.05 ps
+     - met
+   * - clock pin slew at TT
+     - 117.9 ps
+     - 81.4 ps
+
+Corners, parasitics, sdc, constrained and exceptions pass. The hold misses
+lie at the lookup response inputs, which the hold round would have
+buffered, and the slew misses are what its 56 strong buffers are for.
+
+The slice's views were written from s30's final database, one corner a
+session, for the next top run.

@@ -4,9 +4,9 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 ![The top of run t26 after routing: four slices under the power mesh along the north edge, the table banks upright in the south strip](runs/rfe_top_route_3.png)
 
-The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb hold cases of functional faults found at the top ports, and every case passes from commit 68ee90e, where `rfe_place` gained a second skid entry at its output so that RDMA Writes of two 240-byte FPDUs each keep one ingress beat per cycle. Signoff has not yet measured coverage or mutants on this RTL (listed).
+The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb hold cases of functional faults found at the top ports, and every case passes from commit 68ee90e. On the RTL of commit 33123a3, signoff's coverage reads 99.3% of lines and 98.3% of branches in the slice, and its mutants catch 26 of 30 drawn and 18 of 20 in control logic (run cov17); the top's figures on that RTL were not measured in that run (its bench builds were stopped for memory), and the last ones are 99.2% and 98.4% (RTL of 0d9753e) and 26 of 30 and 19 of 20 (RTL of 6978c3d).
 
-The slice of the RTL of commit 1f79d47, which lacks only the second skid entry of `rfe_place`, is laid out through global routing in run s28: +23.7 ps of setup and +12.4 ps of hold at SS after its repairs, no overflow, 46% at placement, and detailed routing with 0 violations (runs/rfe_slice_route_12.rst); its routed timing, views and sign-off are not done. A top probe on s28's tree-stage views (t37) missed setup by 77.3 ps after the tree, at a clock gate enable of the new notification entries, and was stopped in global routing; the top is not laid out on this RTL. The layouts built from the RTL of commit e80927c are kept as records: the best routed slice is s24, which ends detailed routing with no violation and misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
+The slice of the RTL of commit 0d9753e was routed in run s29 with no violation but missed setup by 118.5 ps at SS in the CRC tracker once extracted, about 400 ps of each failing path being wire. Commit 33123a3 looks the tracker's length table up at both sources of a pass, and run s30 of that RTL reads -2.7 ps of setup and +10.6 ps of hold after its repairs at global routing, with no overflow, then ends detailed routing with 0 violations. Signoff's timing checks on its final database (threshold swaps, no hold round, which ran out of memory) read -7.1 ps of setup at SS on 2 of 45,391 endpoints in the tracker, -9.7 ps of hold at FF on 61 endpoints at the lookup response inputs, 481 pins over the slew limit, one clock pin at 81.4 ps of slew, and port skew met (runs/rfe_slice_route_13.rst); the rest of signoff has not been run on s30. A top probe on s28's tree-stage views (t38) ended global routing with 599 overflows on M6 above a table bank, so the top grid's M6 straps now stand twice as far apart (commit 8d38bfe); its registers at the west end are clocked about 170 ps after the ports' reference, which hold repair there cannot make up. The top is not laid out on the current RTL. The layouts built from the RTL of commit e80927c are kept as records: the best signed-off slice figures are those of s24, which misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
 
 ## Targets
 
@@ -14,10 +14,10 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: routed -92.0 ps (s13, 9fb2562, sign-off), -55.3 ps in s11, -50.7 ps at global route before its hold repair (s14, e80927c), +25.1 ps after the tree and -2.27 ps after setup repair at global route in a session outside the flow (s17, e80927c), -41.8 ps after setup repair at global route on plain layers with the design rule repair and -378.7 ps routed without the hold round (s23, e80927c); top: placed -37.1 ps (t19, f396cba), -39.3 ps after the tree and -259.8 ps at global route without repair (t26, 89e2468), -92.6 ps after the tree (t27, e599c8f), -128.6 ps after the tree with bank fences (t28, 685b514), -71.4 ps after the tree with the fences ended before it (t29, 685b514), -84.0 ps after the tree with the registers balanced (t30, e80927c), -71.4 ps after the tree with the clock pin buffer and trimmed taps (t33, e80927c); slice: +25.1 ps after setup repair at global route, -440.0 ps routed before the hold and slew round and -689.4 ps after it (s20b, e80927c) |
-| hold at SS and FF, 8 ps uncertainty | met | slice met, +3.7 ps (s13, sign-off); top -14.8 ps after the tree, -108 ps at global route without repair (t26), and -199.6 ps after the tree with bank fences (t28), -108.0 ps after the tree without them (t29), -36.8 ps after the tree with the registers balanced (t30) |
+| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: -92.0 ps at sign-off (s13, 9fb2562), -150.8 ps at sign-off (s24, e80927c); -118.5 ps routed and extracted in the flow (s29, 0d9753e); -2.7 ps after repair at global route, -44.2 ps routed before threshold swaps and -7.1 ps at sign-off after them (s30, 33123a3, signoff --only timing); top: -71.4 ps after the tree (t33, e80927c), -325.7 ps routed (t29, sign-off), -56.4 ps after the tree on s28's tree-stage views (t38, 0d9753e) |
+| hold at SS and FF, 8 ps uncertainty | met | slice met, +3.7 ps (s13, sign-off); -9.7 ps at FF without the hold round (s30, signoff --only timing); top -107.0 ps routed (t29, sign-off), -36.8 ps after the tree (t30), -36.8 ps beyond the 15 ps margin after the tree (t38) |
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
-| port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11, sign-off) |
+| port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11 and s30, sign-off) |
 | clock skew across a slice boundary | 30 ps | 75 to 215 ps (t7, placement parasitics), listed |
 | utilization of `rfe_slice` | 48% | 48.7%: 17,799 um2 of cells and 7,022 um2 of SRAM in 50,948 um2 of core (s13, floorplan check run by hand on the routed slice); 47.19% in CI's slice at detailed placement on the current RTL, over its band of 38.7 to 44.4% (eight cache entries and deeper placement queues, listed) |
 | utilization of the top's own region | 56% | 17.7% (t6), 20.3% at detailed placement on CI's slice views (commit 31cf9ec); the upright table banks set the strip's height, see doc/design_review.rst (listed) |
@@ -29,8 +29,8 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | spare cells | 2 to 3% of cell area at each level | 1.95% in the routed slice, 1.94 times as dense beside the CRC (s13, listed), 2.67% after the tree with 3% placed (s14); 2.29% in the routed top, 1.58 times as dense beside the banks (t26) |
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
 | `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload, and in the bench run rates for separate 64-byte RDMA Writes at host offset 0, for long Writes in FPDUs of 146, 240 and 526 bytes and for Writes of two 240-byte FPDUs each (RTL of 68ee90e) |
-| coverage, lines and branches | at least 90% | slice 99.4% and 98.7%, top 99.4% and 98.7%, on the frozen RTL (881268b); not measured on the current RTL (listed) |
-| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18, every module mutated, `rfe_crc32c` included, on the RTL of 2d5f414; not judged on the current RTL (listed) |
+| coverage, lines and branches | at least 90% | slice 99.3% and 98.3% (RTL of 33123a3, run cov17); top 99.2% and 98.4% (RTL of 0d9753e, make ci) |
+| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 26 and 18 (RTL of 33123a3, run cov17); top 26 and 19 (RTL and bench of 6978c3d); survivors listed in signoff/pending |
 | cells, slice and top | about 26,000 and 15,000 planned | 94,121 logic cells in the slice (s13) and 69,034 at the top (t11), over the planned sizes (listed) |
 | B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); the slice's applied to the routed s11, whose detailed route did not finish; no B0 layout or layer comparison yet |
 
