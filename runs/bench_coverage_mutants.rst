@@ -295,3 +295,38 @@ writes for ``rfe_crc32c``, whose selects now all have a base of the form
      - 7
      - 6
      - 4,308 s
+
+Run cov17
+---------
+
+Run cov17 measured coverage and mutants on the RTL of 33123a3, with
+``signoff run signoff/LEVEL.toml -j 2 --only coverage`` and ``--only
+mutants``, each in its own folder. Its first top runs were stopped when
+the kernel ran out of memory beside the slice's detailed routing
+(``c++: fatal error: Killed signal terminated program cc1plus``) and were
+run again alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants caught
+     - in control logic
+     - mutants time
+   * - ``rfe_slice``
+     - 99.3%
+     - 98.3%
+     - 26 of 30
+     - 18 of 20
+     - 1,263 s
+   * - ``rfe_top``
+     - 99.2%
+     - 98.3%
+     - 26 of 30
+     - 19 of 20
+     - 2,248 s
+
+The survivors are the ones listed in signoff/pending under
+``mutants_and_coverage``.
