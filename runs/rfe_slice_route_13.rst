@@ -295,3 +295,40 @@ buffered, and the slew misses are what its 56 strong buffers are for.
 
 The slice's views were written from s30's final database, one corner a
 session, for the next top run.
+
+Hold round on s30
+-----------------
+
+The round was tried again in a copy of s30 (run s30e) with the reroute of
+scan enable nets and neighbouring cells left out (``RFE_ECO_REROUTE_NEAR``
+= 0), so that only the 83 changed nets were routed again. The router still
+grew to 47 GB, since every pass visits the whole block, and stopped ten
+minutes in on a pin of a net that the round had not touched:
+
+::
+
+    [ERROR DRT-1231] Pin u_ingress/spare_data\[78\]$_DFF_P_/SE does not have access point
+
+The round now also routes again the nets of pins named in
+``RFE_ECO_REROUTE_PINS``, and a second try with that pin's net is the
+next step (see below).
+
+Top probe t39
+-------------
+
+t39 was to judge the sparser M6 grid at global routing. On s29's views it
+was killed by the kernel in the tree stage when the slice's router took
+the whole memory (repair then at -108.9 ps on a bank's E3 clock gate
+enable, not finished). Started again on s30's views, it rebuilt the top
+from synthesis and was stopped in the tree stage to give the slice's hold
+round the memory. The M6 change is therefore not yet judged.
+
+Memory
+------
+
+The slice's detailed router takes about 47 GB of the machine's 47.2 GB at
+8 threads, whether it routes the whole block or a few nets on a routed
+one, and a cap on glibc's arenas does not lower it. Nothing else of size
+can run beside it: in these runs the kernel killed the top's tree stage
+and the top's coverage and mutant builds, which had been given the
+highest out-of-memory score so that the router would be spared.

@@ -93,53 +93,73 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets on SE pins
-# read back from disk, the detailed router stopped on scan enable pins whose
-# old wires it found no access point for (DRT-1231 in runs s13 and s20b,
-# each time on an SE pin of an untouched net), so every net on an SE pin is
-# routed again with the changed ones
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend changed_nets [[$iterm getNet] getName]
-  }
-}
-
-# nets beside the new cells
-# run s28 stopped the same way on a D pin of an untouched net
-# (u_ingress/ig_data[196]), so the signal nets of every cell within 2 um of
-# a new cell are routed again as well
-set near [expr {round(2.0 * $dbu)}]
-set boxes {}
-foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
-      [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  foreach area $boxes {
-    lassign $area ax0 ay0 ax1 ay1
-    if {$x1 >= $ax0 && $x0 <= $ax1 && $y1 >= $ay0 && $y0 <= $ay1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend changed_nets [$net getName]
-        }
-      }
-      break
+# nets on SE pins and beside the new cells
+# they are routed again only where RFE_ECO_REROUTE_NEAR is 1. in run s30 they
+# came to nearly a full route, which ran out of memory at 47 GB, so a round
+# that only adds a few buffers may leave them and risk a stop on a pin
+if {![info exists ::env(RFE_ECO_REROUTE_NEAR)] || $::env(RFE_ECO_REROUTE_NEAR)} {
+  # read back from disk, the detailed router stopped on scan enable pins whose
+  # old wires it found no access point for (DRT-1231 in runs s13 and s20b,
+  # each time on an SE pin of an untouched net), so every net on an SE pin is
+  # routed again with the changed ones
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend changed_nets [[$iterm getNet] getName]
     }
   }
+
+  # nets beside the new cells
+  # run s28 stopped the same way on a D pin of an untouched net
+  # (u_ingress/ig_data[196]), so the signal nets of every cell within 2 um of
+  # a new cell are routed again as well
+  set near [expr {round(2.0 * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
+        [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach area $boxes {
+      lassign $area ax0 ay0 ax1 ay1
+      if {$x1 >= $ax0 && $x0 <= $ax1 && $y1 >= $ay0 && $y0 <= $ay1} {
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend changed_nets [$net getName]
+          }
+        }
+        break
+      }
+    }
+  }
+  puts "eco_hold: $neighbours cells lie within 2 um of a new cell"
+} else {
+  puts "eco_hold: only the changed nets are routed again"
 }
-puts "eco_hold: $neighbours cells lie within 2 um of a new cell"
+
+# nets of pins that an earlier try of the round stopped on (DRT-1231)
+if {[info exists ::env(RFE_ECO_REROUTE_PINS)]} {
+  # names as the router prints them, escapes kept
+  foreach pin_name [regexp -all -inline {\S+} $::env(RFE_ECO_REROUTE_PINS)] {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_hold: no instance for $pin_name"
+    }
+    lappend changed_nets [[[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet] getName]
+  }
+}
 
 # route the nets that changed
 foreach name [lsort -unique $changed_nets] {
