@@ -779,3 +779,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - 0 after detailed route
      - 26,905 um2 with the SRAMs, 53% of the core (final)
      - `slice route 13 <rfe_slice_route_13.rst>`_
+   * - s30e
+     - ``rfe_slice``
+     - s30's routed database with the hold and slew round routing only its changed nets and one named pin's net, then the final stages and GDS
+     - -37.0 before threshold swaps, -7.4 at sign-off after them (signoff --only timing)
+     - -0.014 at sign-off
+     - -10.5 at FF at sign-off (61 endpoints)
+     - not rerun
+     - 0 after the round's route
+     - not read
+     - `slice route 13 <rfe_slice_route_13.rst>`_

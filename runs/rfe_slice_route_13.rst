@@ -310,8 +310,14 @@ minutes in on a pin of a net that the round had not touched:
     [ERROR DRT-1231] Pin u_ingress/spare_data\[78\]$_DFF_P_/SE does not have access point
 
 The round now also routes again the nets of pins named in
-``RFE_ECO_REROUTE_PINS``, and a second try with that pin's net is the
-next step (see below).
+``RFE_ECO_REROUTE_PINS``. The second try, with that pin's net, routed
+clean (23 violations after its early passes, 0 at the end) in 47 minutes
+for the whole round, again at about 47 GB. Its final stages read, in the
+flow's own timing, -37.0 ps of setup and -10.5 ps of hold before the
+threshold swaps, and -7.4 ps at ``t_remain[9]`` after 506 swaps. The
+round's own search had read -4.2 ps of hold before it, so the rerouted
+nets moved some hold paths the wrong way; signoff's reading of s30e is
+below.
 
 Top probe t39
 -------------
@@ -332,3 +338,18 @@ one, and a cap on glibc's arenas does not lower it. Nothing else of size
 can run beside it: in these runs the kernel killed the top's tree stage
 and the top's coverage and mutant builds, which had been given the
 highest out-of-memory score so that the router would be spared.
+
+``signoff run --only timing`` on s30e's final database read setup -7.4 ps
+at SS on 2 endpoints (``t_remain[1]`` to ``t_remain[9]``), hold -10.5 ps at
+FF on 61 endpoints (worst into ``u_staging/retry_row[6]`` SI) and -2.4 ps at
+TT, and 288 pins over the slew limit at SS (481 in s30). The round mended
+slew at its 56 drivers, but its search, on the flow's own fast corner, saw
+none of signoff's FF hold misses at the lookup response inputs. Its clock
+checks had not finished when this record was written.
+
+Not run or not read
+-------------------
+
+The rest of signoff on s30 and s30e (structure, equivalence, crossings,
+layout checks, drc, lvs, power and ir), the top on s30's views, flat
+timing, and B0.
