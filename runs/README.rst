@@ -751,7 +751,7 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - `slice route 12 <rfe_slice_route_12.rst>`_
    * - s29
      - ``rfe_slice``
-     - the full flow on the RTL of 0d9753e to detailed routing with 0 violations; the hold round's route stopped by the end of the session, no final database
+     - the full flow on the RTL of 0d9753e to detailed routing with 0 violations; the hold round's route was stopped before it finished, no final database
      - -61.3 after global route and its repairs, -118.5 routed and extracted (``u_crc32c`` only)
      - not read
      - +2.87 routed and extracted

@@ -12,7 +12,7 @@ Hold round of s28
 -----------------
 
 The flow's hold and slew round after detailed routing (``eco_hold.tcl``) had
-been stopped by the end of the earlier session, so it was run again from the
+been stopped before it finished, so it was run again from the
 saved routed database ``5_2_route_drt.odb``, with the stage's own arguments.
 Its timing session on the extracted routes read:
 
@@ -107,7 +107,7 @@ the endpoints back at x = 43 to 129 um. The same path reads 548 ps in the
 synthesized netlist (349 ps of slack), so about 400 ps of it is wire and
 the buffers that carry it. The round found one hold pin under its margin
 and 35 nets over the slew limit (worst 458 ps in ``u_staging`` and
-``u_ingress``); its detailed route was stopped by the end of the session,
+``u_ingress``); its detailed route was stopped before it finished,
 so s29 has no final database. Its views were written from
 ``5_2_route_drt.odb`` with the extracted parasitics, one corner a session,
 for the top probe t39.
