@@ -86,10 +86,25 @@ rfe_slice-place:
 rfe_slice-cts:
 	$(RFE_SLICE_FLOW) cts
 
+# the hold and slew round runs in a session of its own after the detailed
+# router. a try that stops on a pin without an access point (DRT-1231) is
+# started again with that pin's net routed too
+RFE_SLICE_ECO_TRIES ?= 3
+RFE_SLICE_LOGS = $(RFE_SLICE_WORK)/logs/asap7/rfe_slice/base
 rfe_slice-route:
-	$(RFE_SLICE_FLOW) route
+	$(RFE_SLICE_FLOW) $(RFE_SLICE_RESULTS)/5_2_route.odb
+	if ! test -e $(RFE_SLICE_RESULTS)/eco_hold/routed; then \
+	  pins=""; try=1; \
+	  until RFE_ECO_REROUTE_PINS="$$pins" $(RFE_SLICE_FLOW) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_run.tcl RUN_LOG_NAME_STEM=5_2_eco_hold_$$try; do \
+	    stopped=$$(sed -n 's/^.*eco_hold: detailed routing failed .* at //p' $(RFE_SLICE_LOGS)/5_2_eco_hold_$$try.log | tr -d '{}'); \
+	    test -n "$$stopped" && test $$try -lt $(RFE_SLICE_ECO_TRIES) || exit 1; \
+	    pins="$$pins $$stopped"; try=$$((try + 1)); \
+	  done; \
+	fi
+	$(RFE_SLICE_FLOW) $(RFE_SLICE_RESULTS)/5_route.odb $(RFE_SLICE_RESULTS)/5_route.sdc
 
-rfe_slice-final:
+rfe_slice-final: rfe_slice-route
 	$(RFE_SLICE_FLOW) finish
 
 # timing views and abstract of the placed slice, one corner a session

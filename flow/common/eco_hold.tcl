@@ -3,20 +3,27 @@
 # with scan inputs tens of picoseconds short, where a gated launch leaf and a
 # late free leaf meet (runs s12b and s13). this round puts a chain of delay
 # buffers in front of each load pin that still misses with the routed
-# parasitics, and a strong buffer at the driver of each net that is over
-# the slew limit once routed, legalizes only the new cells and routes them
+# parasitics, a strong buffer at the driver of each net that is over the
+# slew limit once routed, and a stronger drive for slow stages on paths that
+# miss setup, legalizes only the new and resized cells and routes their nets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_cell BUFx2_ASAP7_75t_R
 set eco_dir $::env(RESULTS_DIR)/eco_hold
+file delete -force $eco_dir
 file mkdir $eco_dir
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 
 # misses
-# they are found in a session of their own, because the extracted parasitics
-# held through the detailed route below took the slice past 48 GB (run s13)
-exec openroad -no_init -no_splash -exit -threads [cpu_count] \
-  [file join [file dirname [info script]] eco_hold_find.tcl] >@ stdout 2>@ stderr
+# they are found in sessions of their own, one corner each as sign-off times
+# them, because the extracted parasitics held through the detailed route
+# below took the slice past 48 GB (run s13). hold is read at the fast and
+# typical corners, slew at all three, and setup at the slow one, which comes
+# last and writes the list
+foreach corner {fast typical slow} {
+  set ::env(RFE_ECO_CORNER) $corner
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] eco_hold_find.tcl] >@ stdout 2>@ stderr
+}
 source $eco_dir/misses.tcl
 
 # chains
@@ -55,6 +62,24 @@ foreach net_name $::rfe_eco_slew_nets {
 }
 puts "eco_hold: $index slew buffers inserted"
 
+# stronger drives on paths that miss setup
+set resized [dict create]
+dict for {name target} $::rfe_eco_upsizes {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $target]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    error "eco_hold: cannot resize $name to $target"
+  }
+  dict set resized $name 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend changed_nets [$net getName]
+    }
+  }
+}
+puts "eco_hold: [dict size $resized] cells resized"
+
 # hold chains
 set index 0
 foreach miss $::rfe_eco_misses {
@@ -79,10 +104,11 @@ foreach miss $::rfe_eco_misses {
 }
 puts "eco_hold: $index buffers inserted on [llength $::rfe_eco_misses] load pins"
 
-# legalize the new cells only
+# legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && ![dict exists $resized $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

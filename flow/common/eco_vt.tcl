@@ -9,7 +9,7 @@
 set eco_dir $::env(RESULTS_DIR)/eco_vt
 file mkdir $eco_dir
 file delete $eco_dir/swaps.tcl
-exec openroad -no_init -no_splash -exit -threads [cpu_count] \
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
   [file join [file dirname [info script]] eco_vt_find.tcl] >@ stdout 2>@ stderr
 source $eco_dir/swaps.tcl
 

@@ -9,14 +9,16 @@ set margin $::env(RFE_ECO_VT_MARGIN)
 set slvt_limit $::env(RFE_ECO_VT_SLVT_LIMIT)
 set hold_margin 10
 
-set ::clock_tree_built 1
-source $::env(RFE_ECO_SDC)
-set_propagated_clock [all_clocks]
+# parasitics before the constraints, so that the input delays count from the
+# register nearest the routed mean clock arrival, as in sign-off
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_dir/routed.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_dir/routed.spef
 }
+set ::clock_tree_built 1
+source $::env(RFE_ECO_SDC)
+set_propagated_clock [all_clocks]
 puts "eco_vt: before the swaps"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -39,7 +41,8 @@ puts "eco_vt: $standard standard cells, $slvt SLVT, room for $slvt_room more"
 
 set swaps 0
 set swap_list {}
-for {set round 1} {$round <= 8} {incr round} {
+# s30 used all eight rounds of an earlier limit and stopped 7.1 ps short
+for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 4 -slack_max $margin]
   if {[llength $paths] == 0} {
     break

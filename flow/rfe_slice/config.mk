@@ -17,6 +17,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical corner is timed only by the hold round after detailed routing
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # the first flavour gives the flops and clock buffers, and RVT must stay
 # loaded because the clock gate wrapper names the RVT gate
@@ -135,11 +137,18 @@ export RFE_GRT_REPAIR_DESIGN = 1
 export RFE_GRT_MAX_WIRE_LENGTH = 150
 export SKIP_ANTENNA_REPAIR = 1
 # hold misses that the repair leaves are mended on the routed database, with
-# the margin that flat timing across the hierarchy takes from a block's hold
-export POST_DETAIL_ROUTE_TCL = $(RFE_ROOT)/flow/common/eco_hold.tcl
+# the margin that flat timing across the hierarchy takes from a block's hold,
+# in a session after the detailed router's (see the Makefile)
+export POST_DETAIL_ROUTE_TCL = $(RFE_ROOT)/flow/common/detail_route_save.tcl
 export RFE_ECO_SDC = $(SDC_FILE)
 export RFE_ECO_HOLD_MARGIN = 6
+# only the changed nets are routed again: with the nets on scan enable pins
+# and beside the new cells it came to nearly a full route, which ran out of
+# memory at 47 GB (run s30)
+export RFE_ECO_REROUTE_NEAR = 0
 export RFE_ECO_BUFFER_DELAY = 11
+# cells on paths under this setup slack that drive slow edges get a stronger drive
+export RFE_ECO_SETUP_MARGIN = 5
 # setup misses left on the routed database are mended by threshold swaps
 # before the final report, within a margin of the SLVT share's limit
 export PRE_FINAL_REPORT_TCL = $(RFE_ROOT)/flow/common/eco_vt.tcl

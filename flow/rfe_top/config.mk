@@ -41,6 +41,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RFE_BANK_LIB) $(wildcard $(RFE_SLICE_LIB_SLOW))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RFE_BANK_LIB) $(wildcard $(RFE_SLICE_LIB_FAST))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RFE_BANK_LIB) $(wildcard $(RFE_SLICE_VIEWS)/rfe_slice_typical.lib)
 
 # taps
 # the slice is tapped with the LVT tap, its first flavour. sign-off knows a
@@ -140,10 +141,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_REPORT_METRICS = 1
 # hold misses that the repair leaves are mended on the routed database
-export POST_DETAIL_ROUTE_TCL = $(RFE_ROOT)/flow/common/eco_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(RFE_ROOT)/flow/common/eco_hold_in_route.tcl
 export RFE_ECO_SDC = $(SDC_FILE)
 export RFE_ECO_HOLD_MARGIN = 2
 export RFE_ECO_BUFFER_DELAY = 11
+# cells on paths under this setup slack that drive slow edges get a stronger drive
+export RFE_ECO_SETUP_MARGIN = 5
 export RFE_ECO_VT_MARGIN = 5
 export RFE_ECO_VT_SLVT_LIMIT = 24
 
