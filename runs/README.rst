@@ -789,3 +789,23 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - 0 after the round's route
      - not read
      - `slice route 13 <rfe_slice_route_13.rst>`_
+   * - t40
+     - ``rfe_top``
+     - top of the RTL of 33123a3 on s31's tree-stage views, sparser M6 grid, through the tree and its repair; not routed
+     - -429.2 after the tree's repair, in ``u_write_port3``
+     - -232.1 after the tree's repair
+     - -62.5 after the tree's repair, with its 15 ps margin (13,576 buffers)
+     - not routed
+     - not run
+     - not read
+     - `slice route 14 <rfe_slice_route_14.rst>`_
+   * - s31
+     - ``rfe_slice``
+     - s30's RTL rebuilt from the committed files on a new machine, flow of cc8aadc (design rules repaired again on the second global routes); stopped in detailed routing by the end of the session
+     - -2.8 after global route and its repairs
+     - -0.025 after global route
+     - +10.8 after global route
+     - 0 at global route, 1,172,574 um
+     - 42,200 after the first pass, not finished
+     - not read
+     - `slice route 14 <rfe_slice_route_14.rst>`_
