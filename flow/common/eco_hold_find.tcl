@@ -87,6 +87,17 @@ puts $file [list set ::rfe_eco_slew_nets($corner) [lsort -unique $slew_nets]]
 close $file
 puts "eco_hold_find: [llength [lsort -unique $slew_nets]] nets over the slew limit at $corner"
 
+# register clock pins near the clock slew limit at TT, which sign-off holds
+# to 60 ps there, are only reported: s30 had one (a spare flop)
+if {$corner eq "typical"} {
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > 55.0 && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      puts [format "eco_hold_find: clock pin %s at %.1f ps of slew" [get_full_name $pin] $slew]
+    }
+  }
+}
+
 # hold
 # each load pin under the margin, with its slack, for the slow session
 if {$corner ne "slow"} {
