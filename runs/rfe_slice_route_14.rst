@@ -100,9 +100,10 @@ running beside it on six threads.
 Detailed routing of s31
 -----------------------
 
-The router ran alone on 8 threads. Its pin access took 19 minutes and its
+The router ran on 8 threads, alone on the machine once the top's tree had
+finished during its pin access. The pin access took 19 minutes and the
 first pass 54 minutes, against about 107 minutes for the whole of s30's
-route, and its second pass ran at about a third of the first pass's speed:
+route, and the second pass was slower still:
 
 ::
 
@@ -113,11 +114,15 @@ route, and its second pass ran at about a third of the first pass's speed:
     [INFO DRT-0195] Start 1st optimization iteration.
         Completing 30% with 44945 violations.
         elapsed time = 00:19:22, memory = 45524.37 (MB).
-DRT_PROGRESS
-The route had not finished when the session's time ran out, so s31 has no
-routed database, and the round, the final stages and sign-off were not run
-on it. The slice's global routes (``5_1_grt.odb``) are the stage from which
-the next run starts.
+        Completing 60% with 34312 violations.
+        elapsed time = 00:38:59, memory = 46201.10 (MB).
+        Completing 70% with 34312 violations.
+        elapsed time = 00:46:38, memory = 46360.58 (MB).
+
+The route was still in its second pass, at 46.4 GB of the machine's 47 GB,
+when the session's time ran out, so s31 has no routed database, and the
+round, the final stages and sign-off were not run on it. The slice's global
+routes (``5_1_grt.odb``) are the stage from which the next run starts.
 
 Top probe t40
 -------------

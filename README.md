@@ -6,7 +6,7 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb hold cases of functional faults found at the top ports, and every case passes from commit 68ee90e. On the RTL of commit 33123a3, signoff's coverage reads 99.3% of lines and 98.3% of branches in the slice and 99.2% and 98.3% at the top, and its mutants catch 26 of 30 drawn at each level, and 18 of 20 in control logic in the slice and 19 of 20 at the top (run cov17).
 
-The slice of the RTL of commit 0d9753e was routed in run s29 with no violation but missed setup by 118.5 ps at SS in the CRC tracker once extracted, about 400 ps of each failing path being wire. Commit 33123a3 looks the tracker's length table up at both sources of a pass, and run s30 of that RTL reads -2.7 ps of setup and +10.6 ps of hold after its repairs at global routing, with no overflow, then ends detailed routing with 0 violations. Signoff's timing checks on its final database (threshold swaps, no hold round, which ran out of memory) read -7.1 ps of setup at SS on 2 of 45,391 endpoints in the tracker, -9.7 ps of hold at FF on 61 endpoints at the lookup response inputs, 481 pins over the slew limit, one clock pin at 81.4 ps of slew, and port skew met; with the hold and slew round routing only its changed nets (run s30e), 288 pins are over the slew limit and setup and hold stay within 7.4 and 10.5 ps (runs/rfe_slice_route_13.rst). The rest of signoff has not been run on either. A top probe on s28's tree-stage views (t38) ended global routing with 599 overflows on M6 above a table bank, so the top grid's M6 straps now stand twice as far apart (commit 8d38bfe); its registers at the west end are clocked about 170 ps after the ports' reference, which hold repair there cannot make up. The top is not laid out on the current RTL. The layouts built from the RTL of commit e80927c are kept as records: the best signed-off slice figures are those of s24, which misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
+The slice of the RTL of commit 0d9753e was routed in run s29 with no violation but missed setup by 118.5 ps at SS in the CRC tracker once extracted, about 400 ps of each failing path being wire. Commit 33123a3 looks the tracker's length table up at both sources of a pass, and run s30 of that RTL reads -2.7 ps of setup and +10.6 ps of hold after its repairs at global routing, with no overflow, then ends detailed routing with 0 violations. Signoff's timing checks on its final database (threshold swaps, no hold round, which ran out of memory) read -7.1 ps of setup at SS on 2 of 45,391 endpoints in the tracker, -9.7 ps of hold at FF on 61 endpoints at the lookup response inputs, 481 pins over the slew limit, one clock pin at 81.4 ps of slew, and port skew met; with the hold and slew round routing only its changed nets (run s30e), 288 pins are over the slew limit and setup and hold stay within 7.4 and 10.5 ps (runs/rfe_slice_route_13.rst). The rest of signoff has not been run on either. The build folder of s30 did not survive a move to a new machine, so the slice was built again from the committed files (run s31, RTL of 33123a3, flow of commit cc8aadc): the hold and slew round is now a make step in a session of its own, reading each corner as sign-off does, and the global route stage repairs the design rules again on its second routes, which took its slew misses from 141 pins to 0 at -2.8 ps of setup and +10.8 ps of hold (runs/rfe_slice_route_14.rst). Its detailed route was still in its second pass when the session's time ran out, so s31 has no routed database yet, and the round's new search has not yet run on a routed slice. A top probe on s28's tree-stage views (t38) ended global routing with 599 overflows on M6 above a table bank, so the top grid's M6 straps now stand twice as far apart (commit 8d38bfe); its registers at the west end are clocked about 170 ps after the ports' reference, which hold repair there cannot make up. The top is not laid out on the current RTL. The layouts built from the RTL of commit e80927c are kept as records: the best signed-off slice figures are those of s24, which misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
 
 ## Targets
 
