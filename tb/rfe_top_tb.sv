@@ -3101,7 +3101,10 @@ module rfe_top_tb;
   localparam int SHORT_COUNTS[4] = '{402, 6, 10, 11};
 
   // FPDU sizes of the long RDMA Writes, and segments of each
-  localparam int LONG_SIZES[3] = '{146, 240, 526};
+  // An FPDU of 88 bytes carries 68 bytes of payload in 2.75 ingress beats.
+  // Its run keeps pace only if the beat that ends one payload also takes
+  // the start of the next, since three beats per payload fall behind.
+  localparam int LONG_SIZES[4] = '{88, 146, 240, 526};
   localparam int LONG_SEGMENTS = 36;
 
   // ingress beats per cycle from the first beat to the last of the
@@ -3548,8 +3551,8 @@ module rfe_top_tb;
                          offset, rate, (offset == 0) ? "below 1.0" : "below 2/3"));
       end
 
-      // runs end at a segment's end at the latest, and a run of up to
-      // 4,096 bytes crosses at most one 4 KB page of host memory
+      // runs end at a segment's end at the latest and hold up to 4,096 bytes
+      // and 31 FPDUs, and a run crosses at most one 4 KB page of host memory
       15: begin
         real rate;
         b_delay = 3;
@@ -3557,6 +3560,7 @@ module rfe_top_tb;
         foreach (LONG_SIZES[z]) begin
           int unsigned payload = payload_for(LONG_SIZES[z], 1);
           int count = (8192 - 80) / LONG_SIZES[z];
+          int per_run = (4096 / payload < 31) ? 4096 / payload : 31;
           int bound = 0;
           int bursts = bursts_done[0];
           int stalled = 0;
@@ -3566,7 +3570,7 @@ module rfe_top_tb;
             for (int k = 0; k < count; k++)
               fpdus.push_back(write_sized(item, LONG_SIZES[z], g == LONG_SEGMENTS - 1 && k == count - 1));
             queue_segment(whole_segment(item, fpdus));
-            bound += 2 * ((count * payload + 4096 - payload - 1) / (4096 - payload));
+            bound += 2 * ((count + per_run - 1) / per_run);
           end
           drain(20000);
           foreach (sent[0][i]) stalled += sent[0][i].last_cycle - sent[0][i].first_cycle + 1 - sent[0][i].beats;
@@ -3580,7 +3584,7 @@ module rfe_top_tb;
           if (rate < 0.99)
             fail($sformatf("FPDUs of %0d bytes: %0.4f ingress beats per cycle, below 1.0", LONG_SIZES[z], rate));
           if (bursts > bound)
-            fail($sformatf("FPDUs of %0d bytes: %0d bursts, where runs of up to 4,096 bytes need at most %0d",
+            fail($sformatf("FPDUs of %0d bytes: %0d bursts, above the %0d of runs of 4,096 bytes and 31 FPDUs",
                            LONG_SIZES[z], bursts, bound));
           item.to += 64'h1_0000;
         end
