@@ -330,3 +330,55 @@ run again alone.
 
 The survivors are the ones listed in signoff/pending under
 ``mutants_and_coverage``.
+
+Drain rate of a joined run
+--------------------------
+
+A fault in ``rfe_place`` that compares ``rb_row + 1`` with ``q_row`` where the
+RTL compares ``rb_row - 1`` (``row_next_match``, the check that the next
+staging row is in the read window) passed every bench run of commit 90d022a.
+The fault only stops the engine from taking the start of the next FPDU's
+payload when that start reaches the next row, which with a gap of 20 to 23
+bytes between payloads is nearly always the case. Every byte still reaches
+its host address, so only the drain rate changes. A copy of the bench with a
+probe on the second chunk counted 338 such chunks in the rates run and 505 per
+slice in the mixed run on the RTL as written, and none with the fault.
+
+Each payload then takes ``ceil(P / 32)`` cycles to drain. The long Writes of
+the rates run (FPDUs of 146, 240 and 526 bytes) still drain faster than they
+arrive, so ingress never waited. An FPDU of 88 bytes carries 68 bytes of
+payload in 2.75 ingress beats, and needs 2.125 drain cycles with the second
+chunk and 3 without it. The rates run now sends the same 36 segments of 8 KB
+in FPDUs of 88 bytes ahead of the other sizes (commit 36ea3c6).
+
+The burst bound of that case counted only runs of 4,096 bytes. The
+specification also ends a run at 31 FPDUs, which binds at 132 bytes of
+payload or less, so the RTL as written gave 162 bursts against a bound of
+144. The bound now counts runs of ``min(31, 4096 / P)`` FPDUs (216 at 88
+bytes). It is tighter than before at 526 bytes (2 runs per segment where it
+allowed 3), where the RTL gives 139 bursts against 144.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FPDUs of 88 bytes, rates run (Verilator, seed 15)
+     - RTL as written
+     - with the fault
+   * - ingress beats per cycle
+     - 1.0000
+     - 0.9556
+   * - cycles without a beat inside segments
+     - 0
+     - 400
+   * - bursts
+     - 162
+     - 162
+   * - verdict
+     - BENCH PASS
+     - BENCH FAIL (2 errors)
+
+``signoff run --only lock,design,bench`` passes at both levels with the new
+case. It notes that the twelve runs took 51 s at the top and 48 s in the
+slice, with both levels' runs side by side on the machine, over the 40 s
+beyond which gatesim and mutants slow down. The rates run now simulates
+101 us, where it simulated 92 us.
