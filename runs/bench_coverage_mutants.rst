@@ -382,3 +382,13 @@ case. It notes that the twelve runs took 51 s at the top and 48 s in the
 slice, with both levels' runs side by side on the machine, over the 40 s
 beyond which gatesim and mutants slow down. The rates run now simulates
 101 us, where it simulated 92 us.
+
+Run cov18
+---------
+
+Run cov18 repeated signoff's mutants (``signoff run signoff/LEVEL.toml -j 4
+--only mutants``) on the RTL of 33123a3 with the bench of 36ea3c6. The draw
+does not depend on the bench, and the verdicts are those of cov17: 26 of 30
+and 18 of 20 in control logic in the slice (805 s), 26 of 30 and 19 of 20 at
+the top (1,443 s), with the same survivors. The fault above was not among
+the mutants drawn. Coverage was not measured again in this run.

@@ -30,7 +30,7 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 | steering-tag lookup without a bank conflict | at most 8 cycles | 7 cycles, asserted in the RTL and exercised by the bench run table |
 | `bench_ingress_beats_per_cycle` | at least 1.0 | 1 in the bench run workload, and in the bench run rates for separate 64-byte RDMA Writes at host offset 0, for long Writes in FPDUs of 88, 146, 240 and 526 bytes and for Writes of two 240-byte FPDUs each (RTL of 33123a3, bench of 36ea3c6, signoff --only lock,design,bench) |
 | coverage, lines and branches | at least 90% | slice 99.3% and 98.3%, top 99.2% and 98.3% (RTL of 33123a3, run cov17) |
-| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 26 and 18, top 26 and 19 (RTL of 33123a3, run cov17); survivors listed in signoff/pending |
+| mutants caught, all and control logic | 26 of 30 and 14 of 20 | slice 26 and 18, top 26 and 19 (RTL of 33123a3, run cov17, and again with the bench of 36ea3c6, run cov18); survivors listed in signoff/pending |
 | cells, slice and top | about 26,000 and 15,000 planned | 94,121 logic cells in the slice (s13) and 69,034 at the top (t11), over the planned sizes (listed) |
 | B0 changes | at most 30 spare gates, V1 and above | 2 gates in the slice and 4 at the top, tried on the placed A0 databases (runs/b0_trial.rst); the slice's applied to the routed s11, whose detailed route did not finish; no B0 layout or layer comparison yet |
 
