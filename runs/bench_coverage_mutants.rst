@@ -383,6 +383,10 @@ slice, with both levels' runs side by side on the machine, over the 40 s
 beyond which gatesim and mutants slow down. The rates run now simulates
 101 us, where it simulated 92 us.
 
+The bench still judges the drain rate only through the ingress stalls that
+a slow drain causes, so a drain fault that stays faster than ingress at
+every FPDU size that the bench sends is not seen.
+
 Run cov18
 ---------
 
