@@ -34,12 +34,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ingress above its slice, write port below its own logic east of the bank
+# placement pins of each slice
+foreach index {0 1 2 3} {
+  set xs {}
+  foreach iterm [[$block findInst u_slice$index] getITerms] {
+    if {[string match plc_* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  set xs [lsort -real $xs]
+  set placement_mid($index) [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+}
+
+# ingress above its slice, write port below its own logic east of the bank.
+# each write port's pins stand under the middle of its slice's placement
+# pins, because its rotator joins every placement byte to every host byte.
+# left free in the 158 um east of the bank, the pin placer put ports 2 and
+# 3 at the west end and 0 and 1 at the east end, and write port 3, spread
+# over 150 um, missed setup at placement by 849 ps against 111 ps for port 1
+# (run t41)
+set write_pin_width 48.0
 foreach index {0 1 2 3} {
   lassign $slice($index) slice_x0 slice_x1
   lassign $bank($index) bank_x0 bank_x1
   constrain "^ing${index}_" top $slice_x0 $slice_x1
-  constrain "^dma${index}_" bottom [expr {$bank_x1 + 2.0}] [expr {$slice_x1 - 6.0}]
+  set x0 [expr {max($bank_x1 + 2.0, $placement_mid($index) - $write_pin_width / 2.0)}]
+  set x1 [expr {min($slice_x1 - 6.0, $x0 + $write_pin_width)}]
+  constrain "^dma${index}_" bottom $x0 $x1
 }
 
 # core clock and reset at the middle of the south edge
