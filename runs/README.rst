@@ -809,3 +809,23 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - 42,200 after the first pass, not finished
      - not read
      - `slice route 14 <rfe_slice_route_14.rst>`_
+   * - t41
+     - ``rfe_top``
+     - top of the RTL of 33123a3 on s32's tree-stage views, flow of ee86234; stopped in the tree's repair, which read what t40 read, and its placed database read
+     - -849.1 placed, before repair, in ``u_write_port3``
+     - not read
+     - not read
+     - not routed
+     - not run
+     - not read
+     - `top placement 7 <rfe_top_placement_7.rst>`_
+   * - t42
+     - ``rfe_top``
+     - t41 with each write port's pins under the middle of its slice's placement pins (005caf1), through global routing; its repair after global routing stopped for memory
+     - -230.1 placed (``u_xbar``), -69.9 after the tree's repair
+     - -31.7 after the tree's repair
+     - -40.8 after the tree's repair, with its 15 ps margin
+     - 0 at global route, 2,027,205 um
+     - not run
+     - not read
+     - `top placement 7 <rfe_top_placement_7.rst>`_
