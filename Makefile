@@ -60,14 +60,6 @@ signoff-own:
 	  $(MAKE) -k --no-print-directory $$step CHECKS_STAGE=6_final || failed=$$((failed + 1)); \
 	done; test $$failed -eq 0
 
-# detailed routing runs on jemalloc where it is installed. with glibc's
-# allocator the slice's router held 26.4 GB before the first tenth of its
-# first pass, against 15.0 GB at that tenth on jemalloc, same run, same
-# threads (run s32); glibc's router took 47 GB of the machine by its second
-# pass (runs s30, s31)
-RFE_ROUTER_MALLOC ?= $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-RFE_ROUTER_ENV = $(if $(RFE_ROUTER_MALLOC),LD_PRELOAD=$(RFE_ROUTER_MALLOC))
-
 # slice
 # the platform overwrites DONT_USE_CELLS in its own config, so the list goes on
 # the command line; DFFHQx4 has no scan twin
@@ -100,10 +92,10 @@ rfe_slice-cts:
 RFE_SLICE_ECO_TRIES ?= 3
 RFE_SLICE_LOGS = $(RFE_SLICE_WORK)/logs/asap7/rfe_slice/base
 rfe_slice-route:
-	$(RFE_ROUTER_ENV) $(RFE_SLICE_FLOW) $(RFE_SLICE_RESULTS)/5_2_route.odb
+	$(RFE_SLICE_FLOW) $(RFE_SLICE_RESULTS)/5_2_route.odb
 	if ! test -e $(RFE_SLICE_RESULTS)/eco_hold/routed; then \
 	  pins=""; try=1; \
-	  until RFE_ECO_REROUTE_PINS="$$pins" $(RFE_ROUTER_ENV) $(RFE_SLICE_FLOW) run \
+	  until RFE_ECO_REROUTE_PINS="$$pins" $(RFE_SLICE_FLOW) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_run.tcl RUN_LOG_NAME_STEM=5_2_eco_hold_$$try; do \
 	    stopped=$$(sed -n 's/^.*eco_hold: detailed routing failed .* at //p' $(RFE_SLICE_LOGS)/5_2_eco_hold_$$try.log | tr -d '{}'); \
 	    test -n "$$stopped" && test $$try -lt $(RFE_SLICE_ECO_TRIES) || exit 1; \

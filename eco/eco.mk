@@ -7,7 +7,7 @@ B0_TOP_DB ?= build/rfe_top/results/asap7/rfe_top/base/6_final.odb
 B0_SLICE_RTL = $(addprefix $(B0_WORK)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rfe_slice.json"))["files"]))'))
 B0_BANK_RTL = $(addprefix $(B0_WORK)/rtl/,rfe_clock_gate.sv rfe_sram_256x128.sv rfe_stag_bank.sv)
 B0_BANK_A0_RTL = $(addprefix rtl/,rfe_clock_gate.sv rfe_sram_256x128.sv rfe_stag_bank.sv)
-B0_OPENROAD = $(RFE_ROUTER_ENV) openroad -no_init -no_splash -threads $(B0_THREADS) -exit
+B0_OPENROAD = openroad -no_init -no_splash -threads $(B0_THREADS) -exit
 
 .PHONY: b0-rtl rfe_slice_b0-eco rfe_top_b0-eco rfe_slice_b0-equiv rfe_top_b0-equiv rfe_top_b0-spares b0-clean
 

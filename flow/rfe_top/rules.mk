@@ -32,10 +32,10 @@ rfe_top-cts:
 	$(RFE_TOP_FLOW) cts
 
 rfe_top-route:
-	$(RFE_ROUTER_ENV) $(RFE_TOP_FLOW) route
+	$(RFE_TOP_FLOW) route
 
 rfe_top-final:
-	$(RFE_ROUTER_ENV) $(RFE_TOP_FLOW) finish
+	$(RFE_TOP_FLOW) finish
 
 rfe_top-clean:
 	rm -rf $(RFE_TOP_WORK)
