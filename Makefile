@@ -74,17 +74,29 @@ RFE_SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: rfe_slice-synth rfe_slice-floorplan rfe_slice-place rfe_slice-cts rfe_slice-route rfe_slice-final rfe_slice-clean
 
+# a work folder kept from an earlier checkout is judged by its inputs'
+# content (flow/restamp.py)
+RFE_RESTAMP = python3 $(CURDIR)/flow/restamp.py
+
 rfe_slice-synth:
+	$(RFE_RESTAMP) begin $(RFE_SLICE_WORK)
 	$(RFE_SLICE_FLOW) synth
+	$(RFE_RESTAMP) end $(RFE_SLICE_WORK)
 
 rfe_slice-floorplan:
+	$(RFE_RESTAMP) begin $(RFE_SLICE_WORK)
 	$(RFE_SLICE_FLOW) floorplan
+	$(RFE_RESTAMP) end $(RFE_SLICE_WORK)
 
 rfe_slice-place:
+	$(RFE_RESTAMP) begin $(RFE_SLICE_WORK)
 	$(RFE_SLICE_FLOW) place
+	$(RFE_RESTAMP) end $(RFE_SLICE_WORK)
 
 rfe_slice-cts:
+	$(RFE_RESTAMP) begin $(RFE_SLICE_WORK)
 	$(RFE_SLICE_FLOW) cts
+	$(RFE_RESTAMP) end $(RFE_SLICE_WORK)
 
 # the hold and slew round runs in a session of its own after the detailed
 # router. a try that stops on a pin without an access point (DRT-1231) is
@@ -92,6 +104,7 @@ rfe_slice-cts:
 RFE_SLICE_ECO_TRIES ?= 3
 RFE_SLICE_LOGS = $(RFE_SLICE_WORK)/logs/asap7/rfe_slice/base
 rfe_slice-route:
+	$(RFE_RESTAMP) begin $(RFE_SLICE_WORK)
 	$(RFE_SLICE_FLOW) $(RFE_SLICE_RESULTS)/5_2_route.odb
 	if ! test -e $(RFE_SLICE_RESULTS)/eco_hold/routed; then \
 	  pins=""; try=1; \
@@ -103,9 +116,12 @@ rfe_slice-route:
 	  done; \
 	fi
 	$(RFE_SLICE_FLOW) $(RFE_SLICE_RESULTS)/5_route.odb $(RFE_SLICE_RESULTS)/5_route.sdc
+	$(RFE_RESTAMP) end $(RFE_SLICE_WORK)
 
 rfe_slice-final: rfe_slice-route
+	$(RFE_RESTAMP) begin $(RFE_SLICE_WORK)
 	$(RFE_SLICE_FLOW) finish
+	$(RFE_RESTAMP) end $(RFE_SLICE_WORK)
 
 # timing views and abstract of the placed slice, one corner a session
 RFE_SLICE_RESULTS = $(RFE_SLICE_WORK)/results/asap7/rfe_slice/base

@@ -17,25 +17,39 @@ RFE_TOP_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 
 # the netlist alone needs no slice view
 rfe_top-netlist:
+	$(RFE_RESTAMP) begin $(RFE_TOP_WORK)
 	$(RFE_TOP_FLOW) $(RFE_TOP_RESULTS)/1_2_yosys.v
+	$(RFE_RESTAMP) end $(RFE_TOP_WORK)
 
 rfe_top-synth:
+	$(RFE_RESTAMP) begin $(RFE_TOP_WORK)
 	$(RFE_TOP_FLOW) synth
+	$(RFE_RESTAMP) end $(RFE_TOP_WORK)
 
 rfe_top-floorplan:
+	$(RFE_RESTAMP) begin $(RFE_TOP_WORK)
 	$(RFE_TOP_FLOW) floorplan
+	$(RFE_RESTAMP) end $(RFE_TOP_WORK)
 
 rfe_top-place:
+	$(RFE_RESTAMP) begin $(RFE_TOP_WORK)
 	$(RFE_TOP_FLOW) place
+	$(RFE_RESTAMP) end $(RFE_TOP_WORK)
 
 rfe_top-cts:
+	$(RFE_RESTAMP) begin $(RFE_TOP_WORK)
 	$(RFE_TOP_FLOW) cts
+	$(RFE_RESTAMP) end $(RFE_TOP_WORK)
 
 rfe_top-route:
+	$(RFE_RESTAMP) begin $(RFE_TOP_WORK)
 	$(RFE_TOP_FLOW) route
+	$(RFE_RESTAMP) end $(RFE_TOP_WORK)
 
 rfe_top-final:
+	$(RFE_RESTAMP) begin $(RFE_TOP_WORK)
 	$(RFE_TOP_FLOW) finish
+	$(RFE_RESTAMP) end $(RFE_TOP_WORK)
 
 rfe_top-clean:
 	rm -rf $(RFE_TOP_WORK)
