@@ -58,8 +58,9 @@ def begin(work, stamp):
 def main():
     if len(sys.argv) != 3 or sys.argv[1] not in ("begin", "end"):
         sys.exit("usage: restamp.py begin|end WORK_FOLDER")
-    action, work = sys.argv[1], sys.argv[2]
+    action, work = sys.argv[1], os.path.abspath(sys.argv[2])
     stamp = os.path.join(work, "inputs.sha1")
+    os.chdir(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     if action == "begin":
         begin(work, stamp)
     else:
