@@ -102,12 +102,14 @@ rfe_slice-cts:
 # router. a try that stops on a pin without an access point (DRT-1231) is
 # started again with that pin's net routed too
 RFE_SLICE_ECO_TRIES ?= 3
+# pins that earlier tries on the same database stopped on, to start with
+RFE_SLICE_ECO_PINS ?=
 RFE_SLICE_LOGS = $(RFE_SLICE_WORK)/logs/asap7/rfe_slice/base
 rfe_slice-route:
 	$(RFE_RESTAMP) begin $(RFE_SLICE_WORK)
 	$(RFE_SLICE_FLOW) $(RFE_SLICE_RESULTS)/5_2_route.odb
 	if ! test -e $(RFE_SLICE_RESULTS)/eco_hold/routed; then \
-	  pins=""; try=1; \
+	  pins='$(RFE_SLICE_ECO_PINS)'; try=1; \
 	  until RFE_ECO_REROUTE_PINS="$$pins" $(RFE_SLICE_FLOW) run \
 	      RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_run.tcl RUN_LOG_NAME_STEM=5_2_eco_hold_$$try; do \
 	    stopped=$$(sed -n 's/^.*eco_hold: detailed routing failed .* at //p' $(RFE_SLICE_LOGS)/5_2_eco_hold_$$try.log | tr -d '{}'); \
