@@ -829,3 +829,13 @@ standard cells without taps, the five SRAMs (7,022 um2) aside.
      - not run
      - not read
      - `top placement 7 <rfe_top_placement_7.rst>`_
+   * - s32
+     - ``rfe_slice``
+     - RTL of 33123a3 built again from the committed files, flow of ee86234, alone on the machine; detailed routing finished (kept as ``rfe_slice_s32g``), hold and slew round stopped on a pin without an access point in each of its three tries (DRT-1231), so no final stage
+     - -2.8 after global route and its repairs
+     - -0.025 after global route
+     - +10.8 after global route
+     - 0 at global route, 1,172,574 um
+     - 0 after detailed routing
+     - not read
+     - `slice route 15 <rfe_slice_route_15.rst>`_

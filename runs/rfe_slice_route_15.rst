@@ -131,3 +131,28 @@ routed too, as it is written to, and each try takes about 20 minutes (its
 three corner sessions, the edits, and the router's pin access and first
 pass). The round's router reported 45.6 GB at 40% of its first pass in the
 second try, so it needs the machine as the full route does.
+
+The third try stopped the same way in the router's second pass, on a
+third pin:
+
+::
+
+    [ERROR DRT-1231] Pin u_crc32c/q_data\[68\]$_DFF_P_/SE does not have access point
+
+The make step allows three tries, so it ended there, and s32's route stage
+database is still the router's own (``5_2_route.odb``, 0 violations, no
+round). Two of the three pins are scan enable inputs of the tracker's data
+registers, as in runs s13 and s20b, and the third a D pin in ``u_place``.
+The round's option to route every scan enable net and the nets beside new
+cells again (``RFE_ECO_REROUTE_NEAR``) came to nearly a full route in run
+s30 and ran out of memory, so it was not used. A new start can now name
+the three pins at once (``RFE_SLICE_ECO_PINS``, commit bf2c4ef).
+
+The router's result, drawn with ``flow/common/picture.py`` from a DEF of
+``5_2_route_drt.odb``, is ``rfe_slice_route_15_s32.png``.
+
+A fourth start with the three pins named was under way when the session's
+time ran out, and its outcome is not known here.
+
+Not run on s32: the round to its end, the final stages, the views at the
+final stage, and sign-off.

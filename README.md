@@ -6,7 +6,9 @@ Silchar-RFE is the iSER receive framing engine of an 800G RDMA storage NIC, buil
 
 The design is not signed off. RTL freeze is declared at commit 404b89f, and every later change to rtl/ names in its commit the report or failing test that calls for it. The bench runs stalls, status, rates and apb hold cases of functional faults found at the top ports, and every case passes from commit 68ee90e. On the RTL of commit 33123a3, signoff's coverage reads 99.3% of lines and 98.3% of branches in the slice and 99.2% and 98.3% at the top, and its mutants catch 26 of 30 drawn at each level, and 18 of 20 in control logic in the slice and 19 of 20 at the top (run cov17).
 
-The slice of the RTL of commit 0d9753e was routed in run s29 with no violation but missed setup by 118.5 ps at SS in the CRC tracker once extracted, about 400 ps of each failing path being wire. Commit 33123a3 looks the tracker's length table up at both sources of a pass, and run s30 of that RTL reads -2.7 ps of setup and +10.6 ps of hold after its repairs at global routing, with no overflow, then ends detailed routing with 0 violations. Signoff's timing checks on its final database (threshold swaps, no hold round, which ran out of memory) read -7.1 ps of setup at SS on 2 of 45,391 endpoints in the tracker, -9.7 ps of hold at FF on 61 endpoints at the lookup response inputs, 481 pins over the slew limit, one clock pin at 81.4 ps of slew, and port skew met; with the hold and slew round routing only its changed nets (run s30e), 288 pins are over the slew limit and setup and hold stay within 7.4 and 10.5 ps (runs/rfe_slice_route_13.rst). The rest of signoff has not been run on either. The build folder of s30 did not survive a move to a new machine, so the slice was built again from the committed files (run s31, RTL of 33123a3, flow of commit cc8aadc): the hold and slew round is now a make step in a session of its own, reading each corner as sign-off does, and the global route stage repairs the design rules again on its second routes, which took its slew misses from 141 pins to 0 at -2.8 ps of setup and +10.8 ps of hold (runs/rfe_slice_route_14.rst). Its detailed route was still in its second pass when the session's time ran out, so s31 has no routed database yet, and the round's new search has not yet run on a routed slice. A top probe on s28's tree-stage views (t38) ended global routing with 599 overflows on M6 above a table bank, so the top grid's M6 straps now stand twice as far apart (commit 8d38bfe); its registers at the west end are clocked about 170 ps after the ports' reference, which hold repair there cannot make up. The top is not laid out on the current RTL. The layouts built from the RTL of commit e80927c are kept as records: the best signed-off slice figures are those of s24, which misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and the best routed top is t29 on the slice of run s13, which misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst). No B0 layout exists (runs/b0_trial.rst).
+No layout of the current RTL has finished. The last finished layouts are the slice of run s24 (RTL of commit e80927c) and the top of run t29 (RTL of commit e80927c, on the slice of run s13, RTL of commit 9fb2562). Both were built before the RTL mends that the bench's runs stalls, status, rates and apb hold, so those layouts still carry the defects that the mends removed: a ring run whose notification never comes and deadlocks the slice, a write error reported on another message's notification, a ring entry larger than the ring that stops the slice, a connection command that holds APB while its slice waits for ring room, an APB read never answered after `presetn` alone, a slice stopped by a segment of six 8-byte FPDUs, a connection lost after a segment holding only marker bytes, CRC verdicts crossing between connections, an untagged FPDU with the wrong queue number placed with status 0, a Send with Invalidate that invalidates its STag at its first FPDU, and the lower notification, short-write and long-write rates and the cost of a context cache miss with four entries. s24 misses setup by 150.8 ps at SS, slew on 440 to 561 pins and port skew (runs/rfe_slice_route_11.rst), and t29 misses setup by 325.7 ps and hold by 107.0 ps (runs/rfe_top_route_7.rst).
+
+The current RTL (commit 33123a3) is being laid out. Its slice (run s32) reads -2.8 ps of setup and +10.8 ps of hold after its repairs at global routing, with no overflow and no pin over the slew limit, and ends detailed routing with 0 violations; its hold and slew round stopped on a pin without an access point in each of its three tries, so it has no final database and sign-off has not read it (runs/rfe_slice_route_15.rst). Its top, on s32's tree-stage views with each write port's pins under its slice's placement pins (run t42), reads -69.9 ps of setup and -40.8 ps of hold against a 15 ps margin after the tree, and global routing ends with no overflow (runs/rfe_top_placement_7.rst); it has not been routed. No B0 layout exists (runs/b0_trial.rst).
 
 ## Targets
 
@@ -14,8 +16,8 @@ Measured figures name their run (runs/README.rst) and the commit of the RTL that
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: -92.0 ps at sign-off (s13, 9fb2562), -150.8 ps at sign-off (s24, e80927c); -118.5 ps routed and extracted in the flow (s29, 0d9753e); -2.7 ps after repair at global route, -44.2 ps routed before threshold swaps and -7.1 ps at sign-off after them (s30, 33123a3, signoff --only timing); top: -71.4 ps after the tree (t33, e80927c), -325.7 ps routed (t29, sign-off), -56.4 ps after the tree on s28's tree-stage views (t38, 0d9753e) |
-| hold at SS and FF, 8 ps uncertainty | met | slice met, +3.7 ps (s13, sign-off); -9.7 ps at FF without the hold round (s30, signoff --only timing); top -107.0 ps routed (t29, sign-off), -36.8 ps after the tree (t30), -36.8 ps beyond the 15 ps margin after the tree (t38) |
+| core clock at SS, 5% OCV, 28 ps setup uncertainty | 941 ps | slice: -92.0 ps at sign-off (s13, 9fb2562), -150.8 ps at sign-off (s24, e80927c); -118.5 ps routed and extracted in the flow (s29, 0d9753e); -2.7 ps after repair at global route, -44.2 ps routed before threshold swaps and -7.1 ps at sign-off after them (s30, 33123a3, signoff --only timing); -2.8 ps after repair at global route (s32, 33123a3); top: -71.4 ps after the tree (t33, e80927c), -325.7 ps routed (t29, sign-off), -56.4 ps after the tree on s28's tree-stage views (t38, 0d9753e), -69.9 ps after the tree on s32's tree-stage views (t42, 33123a3) |
+| hold at SS and FF, 8 ps uncertainty | met | slice met, +3.7 ps (s13, sign-off); -9.7 ps at FF without the hold round (s30, signoff --only timing); top -107.0 ps routed (t29, sign-off), -36.8 ps after the tree (t30), -36.8 ps beyond the 15 ps margin after the tree (t38); slice +10.8 ps after repair at global route (s32); top -25.8 ps beyond the 15 ps margin after the tree (t42) |
 | APB clock, modes `func` and `shift` | 100 MHz, asynchronous | sign-off passes sdc, constrained, exceptions and crossings on both levels (s7, t11) |
 | port budgets: ingress, host write, update and notification, APB and scan | 425, 612, 375 ps, 4 ns | constrained by `at_mean_arrival`; the slice's port registers lie within 47 ps of their mean (s11 and s30, sign-off) |
 | clock skew across a slice boundary | 30 ps | 75 to 215 ps (t7, placement parasitics), listed |
@@ -60,5 +62,7 @@ make place     # both levels through placement (make rfe_slice-views writes the 
 make gds       # both levels to GDS, the top on the views of the routed slice
 make signoff   # gds, then signoff on both levels and the project's own checks
 ```
+
+A work folder kept from an earlier checkout resumes from the first stage whose inputs changed in content, since each level's make steps date the unchanged inputs back before the results (flow/restamp.py).
 
 The project's own checks cover what `signoff` does not measure: `make checks` (scan shift through every chain of both levels, and the four-state reset simulation), and `make check-physical` (the floorplan check of each level, the channels between the slices, SLVT share, spare share and spread, clock insertion and skew, flat timing across the slices, and the B0 layer comparison). The floorplan check (flow/checks/floorplan.tcl) holds utilization, macro orientation and keep-outs, pin sides, supplies and grid, scan chains and routing layers to their targets; `make signoff` runs it on the final databases, and CI on the slice at detailed placement. A CI step of an own check fails on every failed item that signoff/pending does not list under the step's key (`rfe_slice_floorplan/ITEM`), and on a row there that names no failed item. Each check was seen to fail on a bad input.
