@@ -151,8 +151,8 @@ the three pins at once (``RFE_SLICE_ECO_PINS``, commit bf2c4ef).
 The router's result, drawn with ``flow/common/picture.py`` from a DEF of
 ``5_2_route_drt.odb``, is ``rfe_slice_route_15_s32.png``.
 
-A fourth start with the three pins named was under way when the session's
-time ran out, and its outcome is not known here.
+A fourth start with the three pins named was under way when this record
+was written, and its outcome is not known here.
 
 Not run on s32: the round to its end, the final stages, the views at the
 final stage, and sign-off.
